@@ -1,0 +1,12 @@
+// Plecotus-DCS package
+
+package dcs_pkg;
+
+  // MAC array size
+  parameter int MAC_UNITS = 3;
+
+  // capture geometry
+  parameter int CAPTURE_SAMPLES = 1024;
+  parameter int MAX_LAG = 32;
+
+endpackage

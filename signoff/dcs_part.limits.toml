@@ -1,0 +1,28 @@
+# Plecotus-DCS partition: limits from the block implementation specification
+kind = "block"
+kit = "asap7"
+cells = 50000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+corner = "SS"
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram7_128x64 = 2.0
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
