@@ -1,0 +1,266 @@
+Plecotus-DCS design review
+==========================
+
+The table below holds the failing cases that were found by working concrete
+cases through the implementation plan. Each row gives the case with its
+numbers, its severity, the fix now in the specification (or the reason there
+is none) and the test or run that is to cover it.
+
+A case is serious when it gives wrong results or breaks a limit in normal
+operation, and moderate when it breaks only a budget, a corner case or the
+agreement between documents. The testbench, the Python model and the flow are
+still being written, so none of the covering runs has been made yet. Every
+entry in the last column is therefore a test that the case is to be covered
+by, not one that has passed.
+
+Sections are cited from the *Plecotus-DCS implementation plan* (Plan) and the
+*Plecotus-DCS interface* (Interface).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 31 8 24 18
+
+   * - Id
+     - Title
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - R1
+     - Solver queue
+     - With a stagger of 0, or in the first sweep after a core reset, all
+       eight partitions request the solver in the same cycle. The eighth waits
+       7 x 400 = 2,800 cycles, and its branch takes 31,790 cycles against the
+       29,000-cycle limit.
+     - serious
+     - The scheduler spaces any two triggers by at least 216 observation
+       samples plus ``STAGGER``, so capture ends, and with them solver
+       requests, stay at least 416 cycles apart (Plan, *Capture scheduler*).
+       The case of unequal receiver rates is stated there with its worst
+       figure.
+     - workload with all eight sweeps started in the same cycle and
+       ``FIGURE branch_cycles`` at most 29,000, and r1_slow
+   * - R2
+     - Cycle budget over the limit
+     - Pass 2 on 1,024 = 3 x 341 + 1 samples took 4,788 cycles with the last
+       sample on one unit, and the cycle table summed to 29,008 cycles with no
+       room for any unlisted latency.
+     - moderate
+     - Pass-1 groups stream only the samples that some lag of the group
+       needs (Plan, *Pass 1: cross-correlation*). The last sample of pass 2 is
+       spread over all units, 4,779 cycles in all (Plan, *Pass 2: normal
+       equations*). The last pass-1 group is not split, see below. The budget
+       closes at 28,990 cycles (Plan, *Cycle budget*).
+     - the Python model's per-pass cycle counts against the RTL at 2, 3 and
+       4 units, and ``FIGURE branch_cycles`` in the workload
+   * - R3
+     - Trigger to first capture write
+     - At a legal strobe spacing of four clocks, the second sample of the
+       first word arrives up to 9 cycles after the trigger. The fakeram has no
+       write mask, so the word could not be written earlier and the 8-cycle
+       bound failed.
+     - moderate
+     - The first word of each stream is written as soon as its first sample
+       arrives (other half zero) and again when complete. The bound holds
+       whenever the first observation sample reaches the partition within 5
+       cycles of the trigger, which covers every spacing up to one sample in
+       six clocks (Plan, *Capture*).
+     - the assertion in the capture unit (trigger to first write), active in
+       every run, and r3_spacing with spacings of 2, a 2-and-3 mix, 4 and 5
+   * - R4
+     - Pass 3 subtracted the own branch
+     - Pass 3 wrote back y minus all four terms, so the capture buffer held
+       the fit error instead of the observation with only the neighbors'
+       crosstalk removed.
+     - moderate
+     - The write-back subtracts the three neighbor terms. The residual,
+       which also removes c_0 x_0, comes from its own squarer. Four products
+       a sample remain, so the cycle count is unchanged (Plan, *Pass 3:
+       subtraction and residual*).
+     - r4_strong, a strong-coupling case compared with the Python model on
+       the residual energy and on the capture buffer read back through the
+       register port
+   * - R5
+     - Register port under one-domain resets
+     - After one access both toggles are 1. ``rst_reg_n`` alone cleared the
+       request toggle and the core performed an access the host never made.
+       ``rst_core_n`` alone during a write cleared the acknowledge toggle and
+       the port acknowledged a write the core never made.
+     - serious
+     - The acknowledge toggle echoes the request toggle last served, and a
+       core reset reloads both from the synchronized request toggle. No core
+       access starts and ``reg_ack`` stays low while the core reset is seen
+       in clk_reg. A cut access completes afterwards as a read of zero or a
+       lost write, with ``PORT_STATUS.CUT`` set (Interface, *Resets and the
+       register port*, and Plan, *Clocks, modes and resets*).
+     - r5_resets, each reset alone at every cycle offset of a write and of a
+       read, followed by an access in the first cycle after the reset ends
+   * - R6
+     - Accumulator overflow
+     - A 0 dBFS tone on a 16-bit reference gives A[k][k] of about 1.1e12
+       over 1,024 samples, against 5.5e11 for a signed 40-bit accumulator, so
+       the diagonal wraps negative above about -3 dBFS.
+     - serious
+     - Products that feed A are shifted ``>>> 3`` ahead of the add, outside
+       the one-cycle add-back, and the solver input takes A ``>>> 7``
+       (Plan, *Data formats* and *MAC array*). Correlation and p terms reach
+       2^37 and fit.
+     - r6_fullscale, constant full-scale references and 0 dBFS tones on all
+       four streams, compared with the Python model
+   * - R7
+     - Capture alignment by trigger parity
+     - The observation passed one register more than the taps. With valids
+       in phase, reference k arrived at cycle 2k+1 and observation k at 2k+2,
+       so a trigger on an even cycle paired reference m with observation m-1
+       and on an odd cycle with m. The delay moved by one sample.
+     - serious
+     - Both streams pass exactly two registers to the capture logic (Plan,
+       *Inputs and registers*). The capture starts at the first observation
+       sample after the trigger, and the reference origin is the last
+       reference sample at or before it, held in a register (Plan,
+       *Capture*).
+     - r7_phase, full-rate valids in and out of phase, triggered on odd and
+       even cycles, all reporting the same delay
+   * - R8
+     - Peak at the edge of the lag range
+     - A true delay of +32.3 samples gives L0 = 32, and the parabola needs
+       lag 33, which pass 1 never computes. An all-zero observation makes the
+       denominator zero.
+     - moderate
+     - At L0 = -32 or 32, or when 2b - a - c is zero, the fraction is 0 and
+       ``NO_INTERP`` is set in word 0. Passes 2 and 3 still run at L0 (Plan,
+       *Peak and interpolation* and *Results*).
+     - r8_edges, delays of -32, +32 and +31.6 samples and an all-zero
+       observation, compared with the Python model
+   * - R9
+     - Partition power grid
+     - With M5 straps only over the SRAMs, the rails of the 77 um logic band
+       between the edge columns have no path to the M6 pins, because M2 and
+       M6 both run horizontally. Fed only at the band's ends, the rails would
+       drop about 52 mV against the partition's 6.3 mV share.
+     - serious
+     - M5 straps run across the whole partition core at about 2.16 um pitch,
+       crossing the SRAMs' M4 power stripes, with M6 straps at about 4.32 um
+       as the power pins. The specification sets only the 1% share (Plan,
+       *IR drop*). The grid itself belongs to the partition's power-grid
+       stage of the flow, which is not yet written.
+     - check_power_grid after the grid stage, and signoff ir on ``dcs_part``
+       at the 1% limit
+   * - R10
+     - SRAM input hold at the fast corner
+     - The fakeram needs 50 ps of hold on each input. A scan flop's
+       fast-corner clock-to-output is 43 to 53 ps after derate, against 58 ps
+       needed with 8 ps of uncertainty, on about 800 pins a partition. The
+       hold cells are below 1x drive and not on the approved cell list, so
+       repair needs one or two BUFx2 a pin, 800 to 1,600 cells outside the
+       cell estimate.
+     - moderate
+     - The SRAM clock pins hang on the register tree 25 to 40 ps later than
+       the flops that drive their inputs, inside the insertion and skew
+       limits (Plan, *Clock tree*). Hold buffers are counted after the first
+       clock tree.
+     - the fast-corner hold report to the SRAM pins after clock tree
+       synthesis, with the hold-buffer count
+   * - R11
+     - Die height
+     - A stack of 12 + 151 + 12 + 151 + 30 um is 356 um, not the planned
+       350 um, so the outline and the floorplan figures would disagree.
+     - moderate
+     - The north strip is 24 um, and the stack is 12 + 151 + 12 + 151 + 24
+       = 350 um at 490 um wide (Plan, *Floorplan*, *Top*).
+     - the CI floorplan check, which compares the die height with the sum of
+       the stack and limits each channel to 12 um
+   * - C1
+     - Edge samples without stored references
+     - At L0 = 20, samples n = 0 to 19 need x_k[-20] to x_k[-1], which are
+       never stored. Read as zero, they make e[n] = y[n] for 20 samples, and
+       a fit with a true residual of -40 dB reports about -17 dB
+       (20/1024 of the signal power). A wrapped address would also corrupt p.
+     - serious
+     - References outside the capture are zero in passes 2 and 3. The
+       residual and observation energies are summed only over n with
+       0 <= n - L0 <= 1023, and the samples outside are written back
+       unchanged. The cycles of those samples are still spent, so the cycle
+       counts stay fixed (Plan, *Pass 2: normal equations* and *Pass 3:
+       subtraction and residual*).
+     - the edge_l20 case in c1_edge, compared with the Python model
+   * - C2
+     - Delay moves with the trigger under uneven strobes
+     - With gaps of 2 and 3 clocks, references r0 to r4 arrive at clocks 0,
+       2, 5, 7 and 10, and observations o0 to o3 at 2, 4, 7 and 9. A capture
+       from o0 and one from o1 both take r1 as origin, so the index offset is
+       1 in one and 0 in the other, and L0 differs by one sample for the same
+       path.
+     - serious
+     - Both streams are counted from reset in 16-bit counters, and the
+       offset obs_count(y[0]) - ref_count(x[0]) is added to the reported
+       delay (Plan, *Inputs and registers* and *Capture*).
+     - r7_phase, and r3_spacing with the 2-and-3 mix
+   * - C3
+     - Next capture overwrites the cleaned observation
+     - Reading a capture buffer takes about 1,024 reads on the 32-bit port,
+       about 33 us or 34,700 core cycles at four clk_reg cycles a read. The
+       next trigger follows the results within a few cycles, or a few hundred
+       with the trigger spacing, so seven of eight cleaned observations of a
+       sweep are lost.
+     - serious
+     - ``HOLD`` stops a receiver's sweep after each branch's results, with
+       ``STATUS.held`` set, until software writes its bit in ``RELEASE``
+       (Plan, *Capture scheduler*, and Interface, *Register map*).
+     - c3_hold
+   * - C4
+     - Register reset alone creates an access
+     - After a served write the request toggle and the core's copy are both
+       1. ``rst_reg_n`` alone clears the toggle to 0, and the core sees a new
+       request and repeats the last write (for example a ``START``). Waiting
+       for ``reg_req`` low does not help, because the false request is
+       already in the toggle.
+     - serious
+     - The core sees the register reset through a synchronizer and, while it
+       does, copies the request toggle into its copy and the acknowledge
+       toggle without serving it. The confirmation returns to clk_reg
+       through a second synchronizer, and the port then waits for
+       ``reg_req`` low before it accepts a request (Interface, *Resets and
+       the register port*).
+     - r5_resets
+   * - C5
+     - Trigger spacing in clocks under a rate change
+     - Eight receivers are triggered 416 clocks apart at one sample in six
+       clocks, and the common strobe then goes to one in two. Captures end
+       only about 139 clocks apart, and the eighth request waits about 1,830
+       cycles for the solver, which puts its branch at about 30,800 cycles. A
+       strobe pause during the triggers makes all eight captures end
+       together.
+     - serious
+     - The spacing is counted in observation samples, 216 plus ``STAGGER``,
+       on the ``obs_valid`` of the receiver triggered last. A sample takes at
+       least two clocks, so capture ends stay 416 cycles apart at any strobe
+       pattern (Plan, *Capture scheduler*).
+     - workload, r1_slow and the testbench's check of trigger spacing
+
+R2 is not fully fixed. Splitting the last pass-1 group (lags 31 and 32) by
+thirds of the capture would need three read streams from one observation
+macro, so it is not built. That group runs with one unit idle, which costs 331
+cycles. The budget still closes at 28,990 cycles with three units, 10 cycles
+below the limit, but only if the solver answers within its 400 cycles. The
+split of pass 2's last sample is built as planned.
+
+R9 has no fix in the specification yet, because the specification gives only
+the IR shares. The strap pitches above are the plan for the grid stage, and
+the case stays open until check_power_grid and signoff ir have run on the
+partition.
+
+Budgets recomputed without a fault
+----------------------------------
+
+The other budgets of the plan were worked through again and hold. The
+partition starts at 53% utilization (7,383 um2 of macros, 9,227 um2 free,
+about 0.196 um2 a cell for 25,000 cells). The 512 tap pins under each 110 um
+column sit at 0.215 um, about 4.5 M5 tracks a pin. A north-row partition's
+257 tap signals cross the partition below on M7, against about 1,718 tracks.
+About 100 observation bits run in the 12 um middle channel, against about 250
+M4 tracks. The tap input path takes about 130 ps of its 490 ps, the SRAM read
+path about 240 ps, and the accumulator add-back about 700 ps of the 943 ps
+period in LVT. The block holds 88 macros and has 35 scan chains. The top's 2%
+share of the IR limit could not be checked by hand, because the kit gives M8
+and M9 no resistance, so it rests on signoff ir alone.
