@@ -14,14 +14,16 @@ No layout picture exists yet: neither level has been synthesized or placed.
 
 The design is not signed off. This checkout holds the specification, the
 review table, the fixed-point model with its test cases, the cell-list script
-and its check, and work in progress on the RTL, testbench, constraints and
-flow. The RTL is incomplete (`dcs_part.sv` and `dcs_top.sv` are not written), so
-`signoff run --only lock,design,bench` has not been run at either level.
+and its check, and the full-size RTL of both levels. The partition RTL matched
+the model bit-exactly on all ten cases in a partition-level run, which is not
+committed. The top-level testbench, synthesis and `signoff run --only
+lock,design,bench` have not been run at either level.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | branch cycles at 3 MAC units | 29,000 | 28,990 planned (model budget, not RTL) | `model/cycles.py`, commit of this README |
-| partition cells | about 25,000 | not synthesized | |
+| partition cells | about 25,000 | about 49,600 (rough Yosys count, not the flow's) | commit 0b23d96 |
+| top cells | about 16,000 | about 21,100 (rough Yosys count) | commit 0b23d96 |
 | placed WNS at SS | -47 ps or better | not placed | |
 | SLVT share | 28% | not measured | |
 
@@ -41,4 +43,4 @@ which is the project's sign-off. Only SIGNOFF PASS counts as signed off.
 It runs the model checks, the cycle budget, the cell-list script, the cell check
 on a deliberately bad netlist (which must fail), the lock comparison and the
 validation of the locked limits. It does not yet run the bench, the flow or
-the early sign-off, because the RTL is incomplete.
+the early sign-off yet.
