@@ -1,0 +1,72 @@
+# Plecotus-DCS partition
+include = "signoff/dcs_part.limits.toml"
+design = "designs/dcs_part.json"
+
+[files]
+synth = "build/dcs_part/1_synth.v"
+odb = "build/dcs_part/6_final.odb"
+gds = "build/dcs_part/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/dcs_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/dcs_part_shift.sdc"]
+
+# SRAMs
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["models/fakeram7_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# Port budgets, functional mode
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ref_*"
+modes = ["func"]
+input_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = ["obs_*", "rst_n", "ctl_trig", "ctl_branch", "ctl_nbr", "sol_gnt", "sol_rdata", "sol_rvalid",
+        "sol_err", "res_rd", "res_addr", "scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["ctl_busy", "ctl_done", "sol_req", "sol_wdata", "sol_wvalid", "res_rdata", "res_rvalid", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+# Port budgets, shift mode
+[[timing.port]]
+name = ["ref_*", "obs_*", "rst_n", "ctl_trig", "ctl_branch", "ctl_nbr", "sol_gnt", "sol_rdata",
+        "sol_rvalid", "sol_err", "res_rd", "res_addr", "scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["ctl_busy", "ctl_done", "sol_req", "sol_wdata", "sol_wvalid", "res_rdata", "res_rvalid", "scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
