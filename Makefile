@@ -119,30 +119,17 @@ endef
 
 PART_SDC = $(SDC_DIR)/dcs_part_func.sdc
 TOP_SDC  = $(SDC_DIR)/dcs_top_func.sdc
-PART_ABSTRACT = $(BUILD)/dcs_part/abstract
+PART_VIEWS = $(BUILD)/dcs_part
 
 $(eval $(call stage_rule,dcs_part,floorplan,floorplan,$(BUILD)/dcs_part/1_synth.v,2_floorplan.odb,$(PART_SDC) $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/check_sdc.tcl))
 $(eval $(call stage_rule,dcs_part,pdn,pdn,$(BUILD)/dcs_part/2_floorplan.odb,2_pdn.odb,))
 $(eval $(call stage_rule,dcs_part,place,place,$(BUILD)/dcs_part/2_pdn.odb,3_place.odb,$(PART_SDC) $(SCRIPTS)/scan_stitch.tcl))
 
-$(eval $(call stage_rule,dcs_top,floorplan,floorplan,$(BUILD)/dcs_top/1_synth.v,2_floorplan.odb,$(TOP_SDC) $(PART_ABSTRACT)/dcs_part.lef $(PART_ABSTRACT)/dcs_part_SS.lib $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/check_sdc.tcl $(SCRIPTS)/pins.tcl))
+# The top places its partitions from the routed partition's LEF and Liberty
+# views (flow/stages.mk).
+$(eval $(call stage_rule,dcs_top,floorplan,floorplan,$(BUILD)/dcs_top/1_synth.v,2_floorplan.odb,$(TOP_SDC) $(PART_VIEWS)/dcs_part.lef $(PART_VIEWS)/dcs_part_slow.lib $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/check_sdc.tcl $(SCRIPTS)/pins.tcl))
 $(eval $(call stage_rule,dcs_top,pdn,pdn,$(BUILD)/dcs_top/2_floorplan.odb,2_pdn.odb,))
-$(eval $(call stage_rule,dcs_top,place,top_place,$(BUILD)/dcs_top/2_pdn.odb,3_place.odb,$(TOP_SDC) $(PART_ABSTRACT)/dcs_part_SS.lib $(SCRIPTS)/scan_stitch.tcl))
-
-# early partition abstract, one openroad run a corner
-ABSTRACT_CORNERS = SS TT FF
-
-$(PART_ABSTRACT)/dcs_part.lef: $(BUILD)/dcs_part/3_place.odb $(SCRIPTS)/abstract.tcl
-	mkdir -p $(@D)
-	cd $(DCS_ROOT) && DCS_LEVEL=dcs_part DCS_IN=$< DCS_OUT=$@ DCS_CORNER=LEF \
-		$(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 | tee $(PART_ABSTRACT)/lef.log
-
-$(PART_ABSTRACT)/dcs_part_%.lib: $(BUILD)/dcs_part/3_place.odb $(SCRIPTS)/abstract.tcl $(PART_SDC)
-	mkdir -p $(@D)
-	cd $(DCS_ROOT) && DCS_LEVEL=dcs_part DCS_IN=$< DCS_OUT=$@ DCS_CORNER=$* \
-		$(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 | tee $(PART_ABSTRACT)/lib_$*.log
-
-part-abstract-early: $(PART_ABSTRACT)/dcs_part.lef $(foreach c,$(ABSTRACT_CORNERS),$(PART_ABSTRACT)/dcs_part_$(c).lib)
+$(eval $(call stage_rule,dcs_top,place,top_place,$(BUILD)/dcs_top/2_pdn.odb,3_place.odb,$(TOP_SDC) $(PART_VIEWS)/dcs_part_slow.lib $(SCRIPTS)/scan_stitch.tcl))
 
 part-flow: part-place
 top-flow: top-place

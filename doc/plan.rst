@@ -401,6 +401,14 @@ logic: 12 + 151 + 12 + 151 + 24 = 350 um. The four columns of 110 um with
 Partitions 0 to 3 form the south row from west to east and 4 to 7 the north
 row, all in R0.
 
+The frozen partition outline of 142.992 x 196.560 um gives a die of
+621.984 um by 465.120 um: 7.008 + 4 * 142.992 + 3 * 12 + 7.008 wide and
+12 + 196.560 + 12 + 196.560 + 48 high. The north strip is 48 um and not
+24 um, because the top synthesizes to about 36,000 cells (6,500 um2 placed).
+In a 24 um strip they filled the whole width at the placement density of 0.45,
+and the solver's register file spilled into the channel between columns 1
+and 2, with paths 250 ps too long.
+
 =====================================  ======  =============================
 Pins                                   Edge    Placement
 =====================================  ======  =============================

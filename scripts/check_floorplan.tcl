@@ -226,7 +226,7 @@ if {$::dcs_level eq "dcs_part"} {
   }
   set part_height [um [[[lindex $parts 0] getMaster] getHeight]]
   set part_width [um [[[lindex $parts 0] getMaster] getWidth]]
-  set stack [expr {12.0 + $part_height + 12.0 + $part_height + 24.0}]
+  set stack [expr {12.0 + $part_height + 12.0 + $part_height + 48.0}]
   if {abs($stack - $die_height) > 0.01} {
     fail [format "die height %.3f um, the stack gives %.3f um" $die_height $stack]
   } else {

@@ -6,7 +6,7 @@ set ::dcs_platform $::env(FLOW_HOME)/platforms/asap7
 set ::dcs_build    $::dcs_root/build
 set ::dcs_kit      $::env(KIT)
 set ::dcs_sdc_dir  $::env(SDC_DIR)
-set ::dcs_abstract [expr {[info exists ::env(DCS_ABSTRACT)] ? $::env(DCS_ABSTRACT) : "$::dcs_build/dcs_part/abstract"}]
+set ::dcs_abstract [expr {[info exists ::env(DCS_ABSTRACT)] ? $::env(DCS_ABSTRACT) : "$::dcs_build/dcs_part"}]
 
 set_thread_count $::env(THREADS)
 
@@ -14,8 +14,9 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1212
 suppress_message STA 1171
 
-# corner names of the platform files
+# corner names of the platform files and of the partition's views
 array set ::dcs_corner_tag {SS SS TT TT FF FF}
+array set ::dcs_view_corner {SS slow TT typical FF fast}
 set ::dcs_vts {L R SL}
 
 proc dcs_lib_files {corner} {
@@ -35,7 +36,7 @@ proc dcs_lib_files {corner} {
   set ram_dir $::dcs_platform/lib/NLDM
   lappend files $ram_dir/fakeram_256x64.lib $ram_dir/fakeram7_128x64.lib
   if {$::dcs_level eq "dcs_top"} {
-    lappend files $::dcs_abstract/dcs_part_${corner}.lib
+    lappend files $::dcs_abstract/dcs_part_$::dcs_view_corner($corner).lib
   }
   return $files
 }

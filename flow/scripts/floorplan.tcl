@@ -124,16 +124,19 @@ if {$::dcs_level eq "dcs_part"} {
   # rows of partitions with a channel between them, and the north strip of
   # top logic. Four columns with channels and edge margins give the width.
   # The planned 110 x 151 um partition gave 490 x 350 um. The grown
-  # 140.4 x 194.4 um one gives 12 + 194.4 + 12 + 194.4 + 24 = 436.8 um, and
-  # 7.008 + 4 x 140.4 + 3 x 12 + 7.008 = 611.616 um, the edge margin rounded
-  # up to the M5 pitch so that the partitions' pins stay on the top's tracks.
+  # 142.992 x 196.56 um one gives 12 + 196.56 + 12 + 196.56 + 48 = 465.12 um,
+  # and 7.008 + 4 x 142.992 + 3 x 12 + 7.008 = 621.984 um, the edge margin
+  # rounded up to the M5 pitch so that the partitions' pins stay on the top's
+  # tracks. The north strip is 48 um, not 24, because the top's 36,000 cells
+  # filled a 24 um strip end to end and spilled the solver's register file
+  # into the column channels.
   set part_master [[ord::get_db] findMaster dcs_part]
   set part_width [expr {double([$part_master getWidth]) / $dbu}]
   set part_height [expr {double([$part_master getHeight]) / $dbu}]
   set m5_pitch 0.048
   set south_margin 12.0
   set row_channel 12.0
-  set north_strip 24.0
+  set north_strip 48.0
   set column_channel 12.0
   set edge_margin [expr {ceil(7.0 / $m5_pitch) * $m5_pitch}]
   set die_width [expr {2 * $edge_margin + 4 * $part_width + 3 * $column_channel}]

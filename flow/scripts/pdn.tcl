@@ -24,8 +24,11 @@ if {$::dcs_level eq "dcs_part"} {
   add_pdn_connect -grid core -layers {M5 M6}
 
   # SRAM supply pins, joined to the M5 straps that cross them
+  # The halo is one row above and below a macro. With two rows, the rail
+  # under the center pair had no via for 35 um and its cells read 9 mV of
+  # static drop.
   define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_128x64} \
-    -halo {1.08 0.54 1.08 0.54} -voltage_domains CORE
+    -halo {1.08 0.27 1.08 0.27} -voltage_domains CORE
   add_pdn_connect -grid sram -layers {M4 M5}
 } else {
   # Rails on M1 and M2, M5 and M6 as in the partitions between them, M7

@@ -37,6 +37,11 @@ proc port_net {name} {
   return $net
 }
 
+proc port_center {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Order flops in a serpentine of horizontal bands, so that each link is short.
 proc serpentine {insts band} {
   set keyed {}
@@ -53,11 +58,13 @@ proc serpentine {insts band} {
   return $ordered
 }
 
-# stitch_chains domain first_chain chain_count ?head_at_port?
+# stitch_chains domain first_chain chain_count ?at_ports?
 # Flops of the domain are split into vertical strips of equal count, one a
-# chain, and ordered within each strip. With head_at_port, a chain is turned
-# round when its far end lies nearer its scan_in port.
-proc stitch_chains {flops first chains {head_at_port 0}} {
+# chain, and ordered within each strip. With at_ports, the serpentine is
+# closed into a loop and cut where its ends lie nearest the chain's scan_in
+# and scan_out ports, because both ports have a functional budget and a
+# strip's far end can lie 400 um from them.
+proc stitch_chains {flops first chains {at_ports 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set by_x {}
@@ -75,15 +82,26 @@ proc stitch_chains {flops first chains {head_at_port 0}} {
       lappend members [lindex $item 1]
     }
     set members [serpentine $members [expr {10 * $dbu}]]
-    if {$head_at_port} {
-      set box [[$block findBTerm "scan_in\[[expr {$first + $chain}]\]"] getBBox]
-      set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      lassign [[lindex $members 0] getLocation] head_x head_y
-      lassign [[lindex $members end] getLocation] tail_x tail_y
-      if {abs($tail_x - $port_x) + abs($tail_y - $port_y) < abs($head_x - $port_x) + abs($head_y - $port_y)} {
-        set members [lreverse $members]
+    if {$at_ports} {
+      set port [expr {$first + $chain}]
+      lassign [port_center "scan_in\[$port\]"] in_x in_y
+      lassign [port_center "scan_out\[$port\]"] out_x out_y
+      set count [llength $members]
+      set best_cost ""
+      set best_cut 0
+      for {set cut 0} {$cut < $count} {incr cut} {
+        lassign [[lindex $members $cut] getLocation] head_x head_y
+        lassign [[lindex $members [expr {($cut + $count - 1) % $count}]] getLocation] tail_x tail_y
+        set cost [expr {abs($head_x - $in_x) + abs($head_y - $in_y) + abs($tail_x - $out_x) + abs($tail_y - $out_y)}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+          set best_cost $cost
+          set best_cut $cut
+        }
       }
+      if {$best_cut > 0} {
+        set members [concat [lrange $members $best_cut end] [lrange $members 0 [expr {$best_cut - 1}]]]
+      }
+      puts [format "scan: chain %d ends %.1f um from its ports" $port [expr {double($best_cost) / $dbu}]]
     }
 
     # move a synchronizer's first stage away from the end of the chain
@@ -161,7 +179,7 @@ if {$::dcs_level eq "dcs_part"} {
     }
   }
   # The top's scan ports are on the north edge, over 400 um from the far
-  # end of a chain, so each chain starts at the end nearer its port.
+  # end of a chain.
   stitch_chains [dict get $domains clk_core] 32 2 1
   stitch_chains [dict get $domains clk_reg] 34 1 1
 }

@@ -1,0 +1,86 @@
+# Top routing
+
+source $::env(DCS_ROOT)/flow/scripts/common.tcl
+
+# load the slow and fast corners
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach file [dcs_lib_files $corner] {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $::env(DCS_IN)
+set block [ord::get_db_block]
+set report_dir [dcs_report_dir]
+set stage [file rootname [file tail $::env(DCS_OUT)]]
+
+dcs_dont_use
+set ::env(SIGNOFF_MODE) 1
+set ::clock_tree_built 1
+dcs_timing func
+dcs_routing_layers
+
+proc report_stage {label} {
+  set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+  set tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+  set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+  puts [format "route: %-24s WNS %8.1f ps  TNS %10.1f ps  hold %7.1f ps" $label $wns $tns $hold]
+}
+
+# global route
+# CUGR lays the guides. FastRoute's layer assignment left M7 nearly empty
+# over the partitions and put the north row's taps on their blocked M3 and
+# M5. The guides may overflow locally in the north strip and the middle
+# channel, and the detailed router is left to resolve that, so the figure is
+# reported rather than enforced.
+set_global_routing_layer_adjustment M2-M7 0.25
+utl::teeStringBegin
+set failed [catch {global_route -use_cugr -allow_congestion -verbose} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  utl::error FLW 100 "global routing failed: $message"
+}
+set overflow ""
+regexp -line {^Total wire overflow:\s+(\d+)} $route_log -> overflow
+if {$overflow eq ""} {
+  utl::error FLW 101 "no overflow figure in the global route log"
+}
+puts "route: global route overflow $overflow"
+estimate_parasitics -placement
+report_stage "global route"
+set wns_global [expr {1e12 * [sta::worst_slack_cmd max]}]
+set tns_global [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+set hold_global [expr {1e12 * [sta::worst_slack_cmd min]}]
+
+# repair antennas
+# ASAP7 has no antenna rules, so this finds nothing there today.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1 -drc_report_iter_step 10
+
+# check the routing
+set violations 0
+if {[file exists $report_dir/${stage}_drc.rpt]} {
+  set fh [open $report_dir/${stage}_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $fh]]
+  close $fh
+}
+puts "route: $violations router violations"
+if {$violations > 0} {
+  utl::warn FLW 102 "detailed route left $violations violations, see $report_dir/${stage}_drc.rpt"
+}
+if {![design_is_routed]} {
+  utl::error FLW 103 "the design has unrouted nets"
+}
+
+set fh [open $report_dir/${stage}.rpt w]
+puts $fh [format "global route overflow %s\nWNS at global route %.1f ps\nTNS at global route %.1f ps\nhold at global route %.1f ps" \
+  $overflow $wns_global $tns_global $hold_global]
+puts $fh "router violations $violations"
+puts $fh [format "utilization %.1f%%\ncells %d" [expr {100.0 * [dcs_cell_area] / [dcs_free_area]}] \
+  [llength [$block getInsts]]]
+close $fh
+
+dcs_write $::env(DCS_OUT)
