@@ -230,10 +230,19 @@ module dcs_capture (
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks until the reset has been seen, because gate-level runs
+  // start the reset synchronizer at random.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && busy && trig_age == 4'd5) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && busy && trig_age == 4'd5) begin
       assert (!obs_early || wrote_first || obs_wr_en);
     end
   end
+`endif
 
 endmodule

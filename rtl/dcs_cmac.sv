@@ -204,12 +204,21 @@ module dcs_cmac (
   end
 
   // check that the add-back never wraps
+`ifndef SYNTHESIS
+  // Hold the checks until the reset has been seen, because gate-level runs
+  // start the reset synchronizer at random.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && v3) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && v3) begin
       assert (!(acc_rd_i[39] == add_i[39] && sum_i[39] != add_i[39]));
       assert (!(acc_rd_q[39] == add_q[39] && sum_q[39] != add_q[39]));
     end
   end
+`endif
 
   assign bank0_i = bank_i[0];
   assign bank0_q = bank_q[0];

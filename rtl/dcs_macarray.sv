@@ -371,11 +371,20 @@ module dcs_macarray #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks until the reset has been seen, because gate-level runs
+  // start the reset synchronizer at random.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && xfer_sum_en) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && xfer_sum_en) begin
       assert (wide_i[41:39] == 3'b000 || wide_i[41:39] == 3'b111);
       assert (wide_q[41:39] == 3'b000 || wide_q[41:39] == 3'b111);
     end
   end
+`endif
 
 endmodule

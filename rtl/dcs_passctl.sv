@@ -346,10 +346,19 @@ module dcs_passctl
   end
 
   // check that no pass 1 group straddles lag 0
+`ifndef SYNTHESIS
+  // Hold the checks until the reset has been seen, because gate-level runs
+  // start the reset synchronizer at random.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && state == PASS1 && group_start) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && state == PASS1 && group_start) begin
       assert (orient_n || (lag_base + 8'(UNITS - 1) <= 8'sd0));
     end
   end
+`endif
 
 endmodule

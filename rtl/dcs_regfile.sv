@@ -48,7 +48,7 @@ module dcs_regfile (
   logic [5:0]  cut_count;
   logic        reload;
   logic        serve;
-  logic [2:0]  part;
+  logic [7:0]  part_sel;
   logic        part_half;
   logic [31:0] reg_value;
   logic [63:0] part_word;
@@ -110,7 +110,14 @@ module dcs_regfile (
     endcase
   end
 
-  assign part_word = res_rdata[64*part +: 64];
+  // Select the partition's word by a one-hot AND-OR. An index mux was
+  // mapped as a chain of AO21 cells along the eight partitions' registers.
+  always_comb begin
+    part_word = 64'd0;
+    for (int k = 0; k < 8; k++) begin
+      part_word = part_word | (res_rdata[64*k +: 64] & {64{part_sel[k]}});
+    end
+  end
 
   // request service
   always_ff @(posedge clk_core) begin
@@ -125,7 +132,7 @@ module dcs_regfile (
     release_rx <= '0;
     if (!rst_n) begin
       state <= C_IDLE;
-      part <= 3'd0;
+      part_sel <= 8'd0;
       part_half <= 1'b0;
       res_addr <= 10'd0;
     end else begin
@@ -138,7 +145,7 @@ module dcs_regfile (
                 core_rdata <= 32'd0;
                 ack_toggle <= req_sync;
               end else begin
-                part <= hold_addr[14:12];
+                part_sel <= 8'd1 << hold_addr[14:12];
                 part_half <= hold_addr[0];
                 res_addr <= hold_addr[10:1];
                 res_rd[hold_addr[14:12]] <= 1'b1;
@@ -157,7 +164,7 @@ module dcs_regfile (
           end
         end
         C_PART: begin
-          if (res_rvalid[part]) begin
+          if ((res_rvalid & part_sel) != 8'd0) begin
             core_rdata <= part_half ? part_word[63:32] : part_word[31:0];
             if (!reload) begin
               ack_toggle <= copy;
@@ -197,11 +204,20 @@ module dcs_regfile (
   end
 
   // checks
+`ifndef SYNTHESIS
+  // Hold the checks until the reset has been seen, because gate-level runs
+  // start the reset synchronizer at random.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(serve && reload));
       assert ((res_rd & (res_rd - 8'd1)) == 8'd0);
     end
   end
+`endif
 
 endmodule

@@ -166,11 +166,20 @@ module dcs_regport (
   end
 
   // checks
+`ifndef SYNTHESIS
+  // Hold the checks until the reset has been seen, because gate-level runs
+  // start the reset synchronizer at random.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_reg) begin
-    if (reset_q) begin
+    if (!reset_q) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_q && reset_seen) begin
       assert (!(core_ack && cut_sync_q));
       assert (!(state == P_BUSY && reg_ack));
     end
   end
+`endif
 
 endmodule

@@ -231,12 +231,21 @@ module dcs_sched (
   end
 
   // checks
+`ifndef SYNTHESIS
+  // Hold the checks until the reset has been seen, because gate-level runs
+  // start the reset synchronizer at random.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert ((fire & (fire - 8'd1)) == 8'd0);
       assert ((fire & busy_q) == 8'd0);
       assert (fire == 8'd0 || spacing_ok);
     end
   end
+`endif
 
 endmodule

@@ -392,6 +392,8 @@ module dcs_solver (
 
   state_t       state;
   logic [2:0]   owner;
+  logic [7:0]   owner_sel;
+  logic [63:0]  owner_word;
   logic [2:0]   last_served;
   logic [3:0]   word_count;
   logic [1:0]   send_count;
@@ -561,16 +563,26 @@ module dcs_solver (
 
   assign scale_lz = lead_zeros(diag_max[30:0]);
 
+  // Select the owner's word by a one-hot AND-OR. An index mux was mapped as
+  // a chain of AO21 cells along the eight partitions' registers.
+  always_comb begin
+    owner_word = 64'd0;
+    for (int k = 0; k < 8; k++) begin
+      owner_word = owner_word | (sol_wdata[64*k +: 64] & {64{owner_sel[k]}});
+    end
+  end
+
   // control
   always_ff @(posedge clk_core) begin
     req_q <= sol_req;
-    in_valid <= sol_wvalid[owner] && state == S_RECV;
-    in_data <= sol_wdata[64*owner +: 64];
+    in_valid <= (sol_wvalid & owner_sel) != 8'd0 && state == S_RECV;
+    in_data <= owner_word;
     sol_gnt <= '0;
     sol_rvalid <= '0;
     if (!rst_n) begin
       state <= S_IDLE;
       owner <= 3'd0;
+      owner_sel <= 8'd1;
       last_served <= 3'd7;
       word_count <= 4'd0;
       send_count <= 2'd0;
@@ -586,6 +598,7 @@ module dcs_solver (
           if (pick_valid) begin
             sol_gnt[pick] <= 1'b1;
             owner <= pick;
+            owner_sel <= 8'd1 << pick;
             word_count <= 4'd0;
             not_pd <= 1'b0;
             state <= S_RECV;
@@ -882,8 +895,16 @@ module dcs_solver (
   end
 
   // checks
+`ifndef SYNTHESIS
+  // Hold the checks until the reset has been seen, because gate-level runs
+  // start the reset synchronizer at random.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert ((sol_gnt & (sol_gnt - 8'd1)) == 8'd0);
       assert ((sol_rvalid & (sol_rvalid - 8'd1)) == 8'd0);
       assert (div_state != D_ITER || digit != 2'd3 || try3[33:31] == 3'd0);
@@ -892,5 +913,6 @@ module dcs_solver (
       assert (!(launch && cur.kind == K_MUL && cur.last && pending[cur.dst] && cur.mode != M_LOAD && cur.mode != M_SUB));
     end
   end
+`endif
 
 endmodule

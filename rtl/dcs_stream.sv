@@ -136,10 +136,19 @@ module dcs_stream #(
   end
 
   // check that pass 3 write-back never meets a stream read
+`ifndef SYNTHESIS
+  // Hold the checks until the reset has been seen, because gate-level runs
+  // start the reset synchronizer at random.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(wr_en && stream_rd));
     end
   end
+`endif
 
 endmodule

@@ -21,8 +21,10 @@ part-route-2           dcs_part  GDS          -5.5       -7.0        -19.8 FF  0
 top-place-1            dcs_top   placement    -771.4     -355,548    +19.6     104,301   not routed  not read
 top-place-2            dcs_top   placement    -537.5     -100,412    -220.6    96,557    not routed  6,368.0
 top-place-3            dcs_top   placement    -376.9     -172,505    -220.7    88,681    not routed  6,450.1
+top-place-4            dcs_top   placement    -168.9     -7,370      +17.2     41,404    not routed  not read
+top-place-5            dcs_top   placement    -215.2     -7,517      +14.4     37,003    not routed  6,157.6
 =====================  ========  ===========  =========  ==========  ========  ========  ==========  ========================
 
 Records: ``part-synth-mac.rst``, ``part-place-1.rst``, ``part-synth-abc.rst``,
 ``part-place-2.rst``, ``part-place-3.rst``, ``top-place-1.rst``,
-``top-place-2.rst``, ``top-place-3.rst``, ``part-route-1.rst``, ``part-route-2.rst``.
+``top-place-2.rst``, ``top-place-3.rst``, ``top-place-4.rst`` (placements 4 and 5), ``part-route-1.rst``, ``part-route-2.rst``.

@@ -36,6 +36,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
 
+# Registers that synthesis merged or dropped
+# The rtl check paired none of these by name. They are merged, not retimed,
+# and are listed so that what they feed is compared over the random runs.
+[[retimed]]
+registers = ["ctl_done", "delay[26]", "delay[27]", "delay[28]", "delay[29]", "delay[30]", "delay[31]",
+             "rs_mag_i[23]", "rs_mag_i[24]", "rs_mag_q[23]", "rs_mag_q[24]",
+             "u_macarray.g_unit[*].u_cmac.add_i[34]", "u_macarray.g_unit[*].u_cmac.add_i[35]",
+             "u_macarray.g_unit[*].u_cmac.add_i[36]", "u_macarray.g_unit[*].u_cmac.add_i[37]",
+             "u_macarray.g_unit[*].u_cmac.add_i[38]", "u_macarray.g_unit[*].u_cmac.add_i[39]",
+             "u_macarray.g_unit[*].u_cmac.add_q[34]", "u_macarray.g_unit[*].u_cmac.add_q[35]",
+             "u_macarray.g_unit[*].u_cmac.add_q[36]", "u_macarray.g_unit[*].u_cmac.add_q[37]",
+             "u_macarray.g_unit[*].u_cmac.add_q[38]", "u_macarray.g_unit[*].u_cmac.add_q[39]",
+             "u_macarray.g_unit[*].u_cmac.rr_hi[24]", "u_macarray.g_unit[*].u_cmac.ir_hi[24]",
+             "g_ref[2].u_port.adv_t", "g_ref[3].u_port.adv_t",
+             "g_ref[0].u_port.ram_we", "g_ref[1].u_port.ram_we", "g_ref[2].u_port.ram_we",
+             "u_passctl.word_index[0]", "u_passctl.word_index_early[0]",
+             "u_macarray.dl[4][0]", "u_macarray.dl[5][0]", "u_macarray.dl[5][1]", "u_macarray.dl[6][1]",
+             "u_residual.wait_unit"]
+reason = "synthesis merges registers with the same clock, reset and next state (ctl_done with u_results.flip, ram_we and adv_t across the reference streams, the sign copies in delay, rs_mag, add_i, add_q, rr_hi and ir_hi), drops descriptor and word-index bits whose readers it simplifies, and names the wait_unit chain by flat bit position, so the check finds no partner for these by name"
+
 # Port budgets, functional mode
 [[timing.port]]
 name = "*"

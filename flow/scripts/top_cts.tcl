@@ -40,9 +40,11 @@ if {[llength $tree_buffers] == 0} {
 # max_clock_tree_path of its Liberty view (unless -no_insertion_delay is
 # given), so the partition clock pins are reached that much ahead of the
 # top's own registers.
+# Clusters of 30 within 60 um took the register arrivals from 762-1090 to
+# 756-974 ps. The partitions' pins come out the same either way.
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -sink_clustering_buffer BUFx8_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -sink_clustering_buffer BUFx8_ASAP7_75t_L -obstruction_aware \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -124,8 +126,13 @@ report_stage "setup repair"
 # scan_en is free here, so that the shift paths get hold repair as well.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_case_analysis [get_ports scan_en]
+# The repair may stop at its buffer limit (RSZ-0060) while the tree's
+# register skew stands. The stage then goes on with the buffers placed so
+# far, and the remaining hold is reported.
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
+  utl::warn FLW 93 "hold repair stopped: $message"
+}
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 set_case_analysis 0 [get_ports scan_en]
 puts "cts: $hold_buffers hold buffers"

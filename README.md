@@ -94,7 +94,7 @@ The frozen floorplan uses these outlines:
 | Level | Outline (um) | Derivation |
 |---|---|---|
 | dcs_part | 142.992 x 196.560 | the plan's 110 x 151 um grown at its aspect ratio until the scan netlist (27,976 um2 needed) starts at 53% of the free area |
-| dcs_top | 621.968 x 441.120, before the snap to the site grid | 7 + 4 x 142.992 + 3 x 12 + 7 wide, 12 + 196.560 + 12 + 196.560 + 24 high, 12 um channels |
+| dcs_top | 621.984 x 465.120 | 7.008 + 4 x 142.992 + 3 x 12 + 7.008 wide, 12 + 196.560 + 12 + 196.560 + 48 high, 12 um channels; the north strip was 24 um at the freeze and grew to 48 um after the third top placement (`runs/top-place-4.rst`) |
 
 Coverage at the freeze, from all testbench runs: 98.5% of lines and 97.9% of
 branches at the top, 99.5% and 99.4% in the partition (bars 90%).
