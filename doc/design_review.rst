@@ -186,12 +186,13 @@ Sections are cited from the *Plecotus-DCS implementation plan* (Plan) and the
        350 um, so the outline and the floorplan figures would disagree.
      - moderate
      - The north strip is 24 um, and the stack is 12 + 151 + 12 + 151 + 24
-       = 350 um at 490 um wide (Plan, *Floorplan*, *Top*).
+       = 350 um at 490 um wide (Plan, *Floorplan*, *Top*). With the frozen
+       partition outline and a 48 um strip for the top's 36,000 cells, the
+       stack is 12 + 196.56 + 12 + 196.56 + 48 = 465.12 um.
      - the floorplan check (``scripts/check_floorplan.tcl``), which compares
        the die height with the sum of the stack and limits each channel to
-       12 um. It runs in CI on the partition; the top's stack grows with the
-       partition outline (142.992 x 196.560 um), and the top is not yet
-       checked
+       12 um. It runs in CI on the partition, and passes on the top's
+       placement 6 (``runs/top-place-4.rst``)
    * - C1
      - Edge samples without stored references
      - At L0 = 20, samples n = 0 to 19 need x_k[-20] to x_k[-1], which are

@@ -18,13 +18,16 @@ part-synth-abc         dcs_part  synthesis    +131.9     0           n/a       n
 part-place-2           dcs_part  placement    +37.7      0           -7.9      0         not routed  11,147.7
 part-place-3           dcs_part  placement    -3.2       -15.8       -7.6      0         not routed  11,159.4
 part-route-2           dcs_part  GDS          -5.5       -7.0        -19.8 FF  0         0 (router)  12,225
+part-route-3           dcs_part  GDS          -12.2      -56.5       +2.3 FF   0         0 (router)  not read
 top-place-1            dcs_top   placement    -771.4     -355,548    +19.6     104,301   not routed  not read
 top-place-2            dcs_top   placement    -537.5     -100,412    -220.6    96,557    not routed  6,368.0
 top-place-3            dcs_top   placement    -376.9     -172,505    -220.7    88,681    not routed  6,450.1
 top-place-4            dcs_top   placement    -168.9     -7,370      +17.2     41,404    not routed  not read
 top-place-5            dcs_top   placement    -215.2     -7,517      +14.4     37,003    not routed  6,157.6
+top-cts-1              dcs_top   clock tree   -302.4     -29,008     -27.4     n/a       not routed  not read
+top-place-6            dcs_top   placement    -141.4     -4,016      +15.1     45,688    not routed  not read
 =====================  ========  ===========  =========  ==========  ========  ========  ==========  ========================
 
 Records: ``part-synth-mac.rst``, ``part-place-1.rst``, ``part-synth-abc.rst``,
 ``part-place-2.rst``, ``part-place-3.rst``, ``top-place-1.rst``,
-``top-place-2.rst``, ``top-place-3.rst``, ``top-place-4.rst`` (placements 4 and 5), ``part-route-1.rst``, ``part-route-2.rst``.
+``top-place-2.rst``, ``top-place-3.rst``, ``top-place-4.rst`` (placements 4 to 6), ``top-cts-1.rst``, ``part-route-3.rst``, ``part-route-1.rst``, ``part-route-2.rst``.

@@ -1,5 +1,5 @@
-Top placements 4 and 5: routed partition views, 48 um north strip
-=================================================================
+Top placements 4 to 6: routed partition views, 48 um north strip
+================================================================
 
 Placement 3 was timed against the early abstract of the placed partition,
 which had no clock tree. Its scan inputs read a setup of +182 ps with a
@@ -69,3 +69,20 @@ Path                                         Slack      Cause
 The overflow is on M3 and M4 in the strip's center and on M4 and M6 in the
 middle channel (guides binned in 5.7 um tiles). Not run here: hold at FF,
 the clock tree and routing.
+
+Placement 6 takes a density of 0.5, because the tree and routing of
+placement 5 (``runs/top-cts-1.rst``) left 23,431 router violations after the
+first pass, most of them on M3 and M4 in the strip's center. It also reads the
+views of the rebuilt partition (``runs/part-route-3.rst``), whose LEF is the
+same::
+
+   place: repair_timing          WNS    -75.9 ps  TNS     -727.1 ps
+   place: WNS -141.4 ps, TNS -4015.7 ps, hold 15.1 ps, utilization 9.8%, overflow 45688 (14776 nets)
+
+The worst paths are the register file's read (``part_sel`` to
+``core_rdata``, -141.4 ps) and the partitions' scan inputs. The global route
+overflow did not fall with the density, so it is not a fair measure of what
+the detailed router meets here. ``scripts/check_floorplan.tcl`` passes on
+placement 6: die height the sum of the stack, channels of 12 um, partitions
+in R0, every pin on its edge, each reference pin under its column, and all
+4,157 scan flops on the three top chains.

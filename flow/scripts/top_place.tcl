@@ -55,10 +55,12 @@ proc report_stage {label} {
 # The top's own cells fill about 8% of the free area, most of which is the
 # channels between partitions. At the partition's density (utilization +
 # 0.12) the solver and the register file spread over the whole die, and at
-# 0.45 they still filled the north strip end to end, so the top places at a
-# fixed density that keeps each unit together.
+# 0.45 they still filled the 24 um north strip end to end, so the top places
+# at a fixed density that keeps each unit together. At 0.65 the cluster in
+# the 48 um strip overflowed M3 and M4 and the detailed route left 23,000
+# violations after two passes.
 set utilization [expr {[dcs_cell_area] / ([dcs_free_area])}]
-set density 0.65
+set density 0.5
 puts [format "place: utilization %.1f%%, target density %.2f" [expr {100 * $utilization}] $density]
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 

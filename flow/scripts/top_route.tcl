@@ -58,7 +58,14 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # detailed route
-detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1 -drc_report_iter_step 10
+# The router runs on eight threads whatever the flow's count, and stops
+# after four passes. A pass took about 50 minutes on four threads and 16 on
+# eight at 23,000 violations. A route that has not converged by then is
+# written with its violations, which the stage reports.
+set_thread_count 8
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1 -drc_report_iter_step 1 \
+  -droute_end_iter 3
+set_thread_count $::env(THREADS)
 
 # check the routing
 set violations 0
