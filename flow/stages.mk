@@ -6,6 +6,11 @@ $(eval $(call stage_rule,dcs_part,cts,cts,$(BUILD)/dcs_part/3_place.odb,4_cts.od
 $(eval $(call stage_rule,dcs_part,route,route,$(BUILD)/dcs_part/4_cts.odb,5_route.odb,$(PART_SDC)))
 $(eval $(call stage_rule,dcs_part,finish,finish,$(BUILD)/dcs_part/5_route.odb,6_final.odb,$(PART_SDC) $(PART_SHIFT_SDC)))
 
+# The ECO on the routed database stands beside the chain until its detailed
+# route completes. Every attempt so far stopped on DRT-1231 at scan pins of
+# nets that the ECO had not touched (runs/part-eco-1.rst).
+$(eval $(call stage_rule,dcs_part,eco,eco,$(BUILD)/dcs_part/5_route.odb,5_1_eco.odb,$(PART_SDC) $(PART_SHIFT_SDC) $(KIT)/clock_cells.txt))
+
 # The GDS, DEF, netlist and SPEF come with the final database.
 part-gds: part-finish
 
@@ -30,4 +35,4 @@ $(eval $(call view_rule,dcs_part,dcs_part_fast.lib,FF))
 
 part-abstract: $(foreach view,dcs_part.lef dcs_part_slow.lib dcs_part_typical.lib dcs_part_fast.lib,$(BUILD)/dcs_part/$(view))
 
-.PHONY: part-cts part-route part-finish part-gds part-abstract
+.PHONY: part-cts part-route part-eco part-finish part-gds part-abstract
