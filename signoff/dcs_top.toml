@@ -43,32 +43,38 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "each reset pin feeds only the D input of a two-flop synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in shift mode every synchronizer flop takes its scan input, so the reset pins reach no flop"
-
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["req_toggle", "port_reset_n"]
-reason = "request toggle and synchronized port reset, each into a dcs_sync on clk_core"
+from = ["u_regport.req_toggle"]
+reason = "request toggle, into a dcs_sync on clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ack_toggle", "core_cut", "port_reset_echo_n"]
-reason = "acknowledge toggle, core reset window and port reset echo, each into a dcs_sync on clk_reg"
+from = ["u_regfile.ack_toggle", "u_regfile.core_cut"]
+reason = "acknowledge toggle and core reset window, each into a dcs_sync on clk_reg"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regport.u_reset_sync.q", "u_regfile.u_port_reset_sync.q"]
+reason = "the synchronized port reset, into a dcs_sync on clk_core, and its echo back into a dcs_sync on clk_reg"
 
 [[crossing]]
 scheme = "qualified"
-from = ["hold_we", "hold_addr", "hold_wdata"]
+from = ["u_regport.hold_we", "u_regport.hold_addr", "u_regport.hold_wdata"]
 reason = "held in clk_reg registers while the request toggle crosses, read only after the synchronized toggle has moved"
 
 [[crossing]]
 scheme = "qualified"
-from = ["core_rdata"]
+from = ["u_regfile.core_rdata"]
+to = ["u_regport.reg_rdata"]
 reason = "held in a clk_core register while the acknowledge toggle crosses, read only after the synchronized toggle has moved"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[2*]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every writable field lies in bits 15 to 0 (doc/interface.rst), so the upper half of a write word is ignored"
 
 # Scan
 [[inserted]]
