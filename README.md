@@ -8,60 +8,72 @@ The top (`dcs_top`) holds the capture scheduler, one shared Cholesky solver and
 the register port. The specification is `doc/plan.rst`, the port and register
 behavior `doc/interface.rst`.
 
-![Placed partition](runs/dcs_part_place.png)
+![Routed partition](runs/dcs_part_final.png)
 
-The picture is the partition after placement (cell density in 2.16 um tiles,
-macros grey, pins red), from the run recorded in `runs/part-place-3.rst`. The
-placed top is in `runs/dcs_top_place.png` (`runs/top-place-3.rst`), the routed
-partition in `runs/dcs_part_final.png` (`runs/part-route-2.rst`).
+The picture is the routed partition (cell density in 2.16 um tiles, macros
+grey, pins red), from the run recorded in `runs/part-route-3.rst`. The placed
+partition is in `runs/dcs_part_place.png`, the placed top in
+`runs/dcs_top_place.png` (placement 5 of `runs/top-place-4.rst`).
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size with
-three MAC units a partition. The partition is routed to GDS with 0 router
-violations and passes LVS and equivalence at sign-off, but misses setup by
-5.5 ps, hold at FF by 19.8 ps on input ports and the slew limit by 8 ps
-(`runs/part-route-2.rst`). The top is placed but misses by 376.9 ps and does not
-route (see `runs/top-place-3.rst`).
+The design is not signed off. The figures below come from commit bf47584 and
+the databases built from it, unless a row names another commit.
+
+The partition is rebuilt from the committed flow and routed to GDS with 0
+router violations (`runs/part-route-3.rst`). Its full sign-off is OPEN: 23
+checks pass, among them LVS, DRC, equivalence, the rtl comparison, gate-level
+runs from every start, IR drop (0.31%) and mutants, and five stay open in
+`signoff/pending` (size, slack at -12.2 ps, clocks, electrical, record), see
+`runs/part-signoff-3.rst`.
+
+The top is placed, its clock tree built and routed to GDS, but dirty: the
+router stopped after its four passes with 1,538 violations, and the routed
+clock and data wires around the partitions read up to 3.9 ns of setup miss
+(`runs/top-route-1.rst`). Its full sign-off ran once, see
+`runs/top-signoff-1.rst`, and every miss stands in `signoff/pending`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| branch cycles (workload, worst branch) | 29,000 | 28,622 | bench run `test=workload,mask=85`, commit 4bc12af |
-| branch cycles, one receiver at 1 sample in 3 clocks | recorded | 28,622 | bench run `test=spacing`, commit 4bc12af |
-| branch cycles, strobe rate changed after the triggers | 29,000 | 28,630 | bench run `test=rate`, commit 4bc12af |
-| testbench | BENCH PASS, 12 runs at most | 12 of 12 pass at both levels, 26.5 s of simulation | `signoff run --only design,bench` |
-| line and branch coverage | 90% | passes (3 of 3 items) | `signoff run --only coverage`, commit 3e1c42b |
+| branch cycles (workload, worst branch) | 29,000 | 28,622 | bench run `test=workload,mask=85` |
+| branch cycles, one receiver at 1 sample in 3 clocks | recorded | 28,622 | bench run `test=spacing` |
+| branch cycles, strobe rate changed after the triggers | 29,000 | 28,630 | bench run `test=rate` |
+| testbench | BENCH PASS, 12 runs at most | 12 of 12 pass at both levels | `signoff run --only design,bench` |
+| line and branch coverage | 90% | partition 99.5% and 99.5%, top passes | `signoff run` of both levels |
 | mutants caught | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20, partition 27 of 30 and 14 of 20 | `signoff run --only mutants` |
-| partition cells (synthesized) | 25,000 estimate, 75,000 bar | 84,131 | `make part-synth`, commit e8d27ef |
-| top cells (synthesized) | 16,000 estimate, 48,000 bar | 36,054 | `make top-synth`, commit af89b5d |
-| partition placed WNS at SS, no tree | -47 ps or better | -3.2 ps (TNS -15.8 ps, hold -7.6 ps, ideal clocks) | `runs/part-place-3.rst`, commit 1a114d0 |
-| partition routed setup / hold at sign-off | 0 ps | -5.5 ps at SS (3 endpoints) / -19.8 ps at FF (30 input ports) | `runs/part-route-2.rst`, commit 7378309 |
-| partition clock arrival at registers | 300 ps planned, skew 100 ps | 327.6 to 418.5 ps (spread 90.9 ps) at the tree stage | `runs/part-route-2.rst` |
-| top placed WNS at SS | -47 ps or better | -376.9 ps, overflow 88,681 (misses) | `runs/top-place-3.rst`, commit af89b5d |
+| partition cells (synthesized) | 25,000 estimate, 75,000 bar | 80,585 buffers and ties aside (84,071 in all) | `runs/part-route-3.rst` |
+| top cells (synthesized) | 16,000 estimate, 48,000 bar | 35,305 | `make top-synth` |
+| partition placed WNS at SS, no tree | -47 ps or better | -5.4 ps | `runs/part-route-3.rst` |
+| partition setup / hold at sign-off | 0 ps | -12.2 ps at SS (11 endpoints) / +2.3 ps at FF | `runs/part-signoff-3.rst` |
+| partition clock arrival at registers | 300 ps planned, skew 100 ps | 300.1 to 429.8 ps at the tree; sign-off skew 125 ps | `runs/part-route-3.rst` |
+| partition static IR drop at SS, 2 mW a SRAM | 1% share | 0.31% (1.95 mV) | `runs/part-signoff-3.rst` |
+| top placed WNS at SS | -47 ps or better | -141.4 ps (placement 6), misses | `runs/top-place-4.rst` |
+| top router violations | 0 | 1,538 after four passes | `runs/top-route-1.rst` |
 | partition outline at 53% | fixed at RTL freeze | 142.992 x 196.560 um | floorplan of commit e8d27ef |
-| partition IR drop at SS, 2 mW a SRAM | 1% share | 1.48% (9.32 mV) on VDD | `signoff run`, commit 7378309 |
-| scan shift through every chain | pass | partition: 4 chains of 2,305 and 2,306 flops shift (placed netlist); top: not run | `scripts/check_scan.sh` |
-| no control output unknown after reset | pass | pass at both levels (RTL) | `scripts/check_reset_x.sh` |
-| flat timing, insertion 600 ps, skew 100 ps | pass | not run: the top is not routed | `scripts/flat_timing.tcl` |
-| SLVT share | 28% at most | 0.1% (57 of 100,393 cells) after the partition's clock tree | `runs/part-route-2.rst` |
+| scan shift through every chain | pass | partition: 4 chains shift (placed netlist); top: 35 chains shift their length (tree 1 with the routed partition's netlist) | `scripts/check_scan.sh` |
+| no control output unknown after reset | pass | pass at both levels (RTL of commit 3e1d5d0) | `scripts/check_reset_x.sh` |
+| flat timing, insertion 600 ps, skew 100 ps | pass | fails: func SS setup -3,938.7 ps, hold -1,507.0 ps | `scripts/flat_timing.tcl` on the routed top |
+| SLVT share | 28% at most | partition 0.2% (187 of 99,310 cells), top 0% | tree stage reports |
 
-`signoff run signoff/dcs_part.toml` with every check (commit 7378309 plus the
-unread-input entry): 19 checks pass, among them LVS, DRC, equivalence,
-routing, crossings, bench, coverage, mutants and power (78.2 mW). It fails
-slack, clocks, electrical, IR drop (1.48% against 1%), gatesim (pre-reset
-assertions from two of the four starts), rtl (random comparison of the final
-netlist, not yet diagnosed) and record, and the synthesized size is over its
-bar. Each stands in `signoff/pending` with its figure.
-
-Open: an ECO stage for the partition's last setup, hold, slew and port-buffer
-misses, the partition grid's IR drop, the top's timing (-376.9 ps placed) and
-so its clock tree, routing and GDS, the sign-off of the top, flat timing, the
-top's scan shift, and timing views from the routed partition that the top can
-use (the Liberty written from the final database reads -1.7 ns of setup at SS
-and is not yet trusted).
+Open: the top's clock tree (its registers reach 733.7 to 1000.8 ps and the
+partition pins 328 to 517 ps, against the plan's 250 ps to the pins and 600 ps
+in all), timing repair at the top after routing, the last router violations
+at the top, the partition's setup, port-register skew, one clock pin's slew,
+one capacitance pin and five bare ports (the ECO stage `make part-eco` repairs
+them but its detailed route stops on DRT-1231, `runs/part-eco-1.rst`), and
+the top's gate-level runs and rtl comparison.
 
 ## Known weaknesses
 
+- The top's stages were run with `make -o` on the partition's and the earlier
+  top stages' files, so that an unrelated stamp change (a common script, an
+  assertion-only RTL edit) did not rebuild them. Placement 6 and its tree read
+  the views of the rebuilt partition; the top's floorplan and grid were made
+  with the views of route 2, whose LEF is the same. A clean `make signoff`
+  rebuilds every stage.
+- The rtl check pairs 80 partition registers that synthesis merged or dropped
+  (listed under `[[retimed]]` in `signoff/dcs_part.toml`) only over its random
+  runs, not by proof, although its help says merged registers are handled.
 - Mutant survivors that no stimulus at the top ports can show, each repeated
   with the mutant on: at the top, a stray partition read on core register
   reads (answered and ignored before the next access can be served), an
@@ -81,6 +93,8 @@ and is not yet trusted).
   because OpenSTA passes no clock edge through an ICG whose SE is held at 1.
 - The partition's floorplan stage does not rerun on a change of
   `flow/scripts/pins.tcl`; the top's does.
+- The partition's register clock arrivals spread over 130 ps, more than the
+  flat skew limit of 100 ps before the top adds its own.
 
 ## RTL freeze
 
@@ -88,7 +102,9 @@ The RTL is frozen at commit a9e5568. After it, an RTL change needs a reason
 from a report, a review or a failing test, given in its commit and in runs/.
 Since the freeze, commits 4bc12af and af89b5d registered the top's partition
 interfaces, for the top placement's misses (`runs/top-place-1.rst`,
-`runs/top-place-2.rst`).
+`runs/top-place-2.rst`), commit 3e1d5d0 replaced two index muxes at the top
+by one-hot selects (`runs/top-place-4.rst`) and held every assertion until
+its reset has been seen (`runs/part-gatesim-1.rst`).
 The frozen floorplan uses these outlines:
 
 | Level | Outline (um) | Derivation |
@@ -119,10 +135,13 @@ placement with its floorplan rules (`make ci-flow`), the top's synthesis, and
 
 ## Building
 
-    make part-synth part-place        # partition, into build/dcs_part
-    make top-synth                    # top, into build/dcs_top
-    make part-image                   # runs/dcs_part_place.png
+    make part-finish part-abstract    # partition to GDS, LEF and Liberty views, into build/dcs_part
+    make top-finish                   # top to GDS, into build/dcs_top, from the partition's views
+    make part-eco                     # ECO on the routed partition (not in the chain yet)
+    make signoff                      # both levels, sign-off and the project's own checks
+    make part-image top-image         # runs/dcs_part_place.png, runs/dcs_top_place.png
 
 Every stage reads the database of the one before and writes its own, and it
 reruns only when the content of its inputs or its thread count changes. Keep
-`THREADS` fixed (4) so that runs repeat exactly.
+`THREADS` fixed (4) so that runs repeat exactly. The top's detailed route
+always runs on eight threads.
