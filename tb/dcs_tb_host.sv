@@ -12,6 +12,21 @@ module dcs_tb_host (
   input  logic [31:0] reg_rdata
 );
 
+  // Drive the request lines 100 ps after the clk_reg edge. Verilator applies a
+  // <= in a task at once, so a netlist would otherwise see them at that edge in
+  // some flops and not in others.
+  localparam realtime HOLD = 0.1;
+
+  logic        drive_req;
+  logic        drive_we;
+  logic [15:0] drive_addr;
+  logic [31:0] drive_wdata;
+
+  assign #(HOLD) reg_req = drive_req;
+  assign #(HOLD) reg_we = drive_we;
+  assign #(HOLD) reg_addr = drive_addr;
+  assign #(HOLD) reg_wdata = drive_wdata;
+
   // Give up on an access after this many clk_reg cycles
   int timeout = 600;
 
@@ -23,19 +38,19 @@ module dcs_tb_host (
   int          accesses = 0;
 
   initial begin
-    reg_req   = 1'b0;
-    reg_we    = 1'b0;
-    reg_addr  = '0;
-    reg_wdata = '0;
+    drive_req   = 1'b0;
+    drive_we    = 1'b0;
+    drive_addr  = '0;
+    drive_wdata = '0;
   end
 
   // Raise a request in the next clk_reg cycle, or in this one right after an access ended
   task automatic start(input logic we, input logic [15:0] addr, input logic [31:0] data);
     if ($realtime != t_free) @(posedge clk_reg);
-    reg_req   <= 1'b1;
-    reg_we    <= we;
-    reg_addr  <= addr;
-    reg_wdata <= data;
+    drive_req   <= 1'b1;
+    drive_we    <= we;
+    drive_addr  <= addr;
+    drive_wdata <= data;
     t_request = $realtime;
     accesses++;
   endtask
@@ -58,7 +73,7 @@ module dcs_tb_host (
   // Drop the request and wait for reg_ack to fall
   task automatic finish(output logic ok);
     int n;
-    reg_req <= 1'b0;
+    drive_req <= 1'b0;
     ok = 1'b0;
     for (n = 0; n < timeout; n++) begin
       @(posedge clk_reg);
@@ -72,7 +87,7 @@ module dcs_tb_host (
 
   // Drop the request without waiting
   task automatic abandon();
-    reg_req <= 1'b0;
+    drive_req <= 1'b0;
   endtask
 
   // Run one complete four-phase access
