@@ -31,6 +31,11 @@ end-of-line spacing, most of them on M3 and M6::
    Short               33      9    186      1     69      3     61      3    266      1     15
    eolKeepOut          30      0    115      0    184      0    132      0     33      0      9
 
+Sign-off's routing check reads 1,542 violations, 1,461 of them within 8 um
+of the west edge. That is the 7 um margin into which the placement stage moves
+the 200 observation registers with their port buffers, beside their pins, so
+the margin, not the north strip, is where the router failed to converge.
+
 No timing repair runs after the tree at the top, so the setup and hold misses
 of the tree stand as they are. The routed top is therefore not clean, and its
 GDS carries these violations into sign-off.

@@ -31,7 +31,10 @@ The top is placed, its clock tree built and routed to GDS, but dirty: the
 router stopped after its four passes with 1,538 violations, and the routed
 clock and data wires around the partitions read up to 3.9 ns of setup miss
 (`runs/top-route-1.rst`). Its full sign-off ran once, see
-`runs/top-signoff-1.rst`, and every miss stands in `signoff/pending`.
+`runs/top-signoff-1.rst`, and every miss stands in `signoff/pending`. Its
+gate-level runs failed there on a race of the testbench's register port
+host, which is fixed, and pass on both netlists from every start with the
+fixed host.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -61,7 +64,8 @@ in all), timing repair at the top after routing, the last router violations
 at the top, the partition's setup, port-register skew, one clock pin's slew,
 one capacitance pin and five bare ports (the ECO stage `make part-eco` repairs
 them but its detailed route stops on DRT-1231, `runs/part-eco-1.rst`), and
-the top's gate-level runs and rtl comparison.
+the top's rtl comparison (two scheduler registers differ, not yet
+diagnosed).
 
 ## Known weaknesses
 
@@ -95,6 +99,12 @@ the top's gate-level runs and rtl comparison.
   `flow/scripts/pins.tcl`; the top's does.
 - The partition's register clock arrivals spread over 130 ps, more than the
   flat skew limit of 100 ps before the top adds its own.
+- The top's static IR drop (1.47%) is read with the supply fed over its whole
+  M9 straps, which are its supply pins, and not at points every 50 um on
+  each rail as the plan assumes for the chip's bumps.
+- `make signoff` has not yet been run from a clean checkout in one go. The
+  partition was rebuilt that way through finish (`runs/part-route-3.rst`),
+  and the top's stages were run one at a time.
 
 ## RTL freeze
 
