@@ -18,15 +18,15 @@ clean::
    eco: setup repair    SS setup WNS  4.6 ps  TNS 0.0 ps  FF hold WNS -4.5 ps
    eco: hold repair     SS setup WNS  4.6 ps  TNS 0.0 ps  FF hold WNS 10.0 ps
 
-=============================  ==================  ==============================
+=============================  ===================  ==============================
 Figure                         sign-off of route 2  ECO, before its detailed route
-=============================  ==================  ==============================
-setup at SS                    -5.5 ps             +4.6 ps
-hold at FF                     -19.8 ps            +10.0 ps
-port registers off the mean    65.6 ps             37.2 ps
-clock-pin slew                 68.8 ps at TT       63.4 ps at SS
-ports without a buffer         5                   0
-=============================  ==================  ==============================
+=============================  ===================  ==============================
+setup at SS                    -5.5 ps              +4.6 ps
+hold at FF                     -19.8 ps             +10.0 ps
+port registers off the mean    65.6 ps              37.2 ps
+clock-pin slew                 68.8 ps at TT        63.4 ps at SS
+ports without a buffer         5                    0
+=============================  ===================  ==============================
 
 The figures on the right are on extracted parasitics with the changed nets
 estimated, not routed. The detailed route of the changed nets never

@@ -1,5 +1,5 @@
 Partition route 3: rebuilt from the committed flow, one-row SRAM halo
-====================================================================
+=====================================================================
 
 Route 2's databases came partly from earlier revisions of the flow (its clock
 tree from ``cts.tcl`` before the last edit, its synthesis from a stamp that

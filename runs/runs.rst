@@ -26,8 +26,10 @@ top-place-4            dcs_top   placement    -168.9     -7,370      +17.2     4
 top-place-5            dcs_top   placement    -215.2     -7,517      +14.4     37,003    not routed  6,157.6
 top-cts-1              dcs_top   clock tree   -302.4     -29,008     -27.4     n/a       not routed  not read
 top-place-6            dcs_top   placement    -141.4     -4,016      +15.1     45,688    not routed  not read
+top-route-1            dcs_top   GDS          -3,924.6   -444,100    -736 FF   60,055    1,538       not read
+                                              (final)                                    (router)
 =====================  ========  ===========  =========  ==========  ========  ========  ==========  ========================
 
 Records: ``part-synth-mac.rst``, ``part-place-1.rst``, ``part-synth-abc.rst``,
 ``part-place-2.rst``, ``part-place-3.rst``, ``top-place-1.rst``,
-``top-place-2.rst``, ``top-place-3.rst``, ``top-place-4.rst`` (placements 4 to 6), ``top-cts-1.rst``, ``part-route-3.rst``, ``part-route-1.rst``, ``part-route-2.rst``.
+``top-place-2.rst``, ``top-place-3.rst``, ``top-place-4.rst`` (placements 4 to 6), ``top-cts-1.rst``, ``top-route-1.rst``, ``top-signoff-1.rst``, ``part-route-3.rst``, ``part-signoff-3.rst``, ``part-eco-1.rst``, ``part-gatesim-1.rst``, ``part-route-1.rst``, ``part-route-2.rst``.
