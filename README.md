@@ -17,8 +17,10 @@ partition is in `runs/dcs_part_place.png`, the placed top in
 
 ## Status
 
-The design is not signed off. The figures below come from commit bf47584 and
-the databases built from it, unless a row names another commit.
+The design is not signed off. The partition's figures come from its rebuild
+with the flow of commit 9f7947b and the RTL of commit 3e1d5d0, the top's from
+the flow of commit 8d8fa60 on the same partition, and the bench figures from
+commit 24ee3df, unless a row names another commit.
 
 The partition is rebuilt from the committed flow and routed to GDS with 0
 router violations (`runs/part-route-3.rst`). Its full sign-off is OPEN: 23
