@@ -20,7 +20,9 @@ SDC_DIR ?= $(if $(wildcard $(DCS_ROOT)/flow/sdc/dcs_part_func.sdc),$(DCS_ROOT)/f
 export KIT SDC_DIR
 
 # The platform overwrites DONT_USE_CELLS, so it is passed on make's command
-# line. DFFHQx4 has no scan twin and must never be mapped.
+# line. DFFHQx4 has no scan twin and must never be mapped. The list is read
+# when a recipe runs (rules written by $(call) escape it as $$(DONT_USE)), so
+# that a clean build, which makes the kit first, passes the whole list.
 DONT_USE = $(shell cat $(KIT)/dont_use.txt 2>/dev/null) DFFHQx4_ASAP7_75t_*
 
 OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
@@ -74,12 +76,12 @@ $(BUILD)/flow/pkg/mac%/dcs_pkg.sv: $(DCS_ROOT)/rtl/dcs_pkg.sv
 # synth_rule(level, output dir, sdc, extra ORFS arguments, sources)
 define synth_rule
 $(2)/.synth.stamp: FORCE | $(KIT_FILES) $(PART_PKG)
-	@$$(call stamp,$$@,$(5) $(PART_PKG) $(DCS_ROOT)/flow/$(1)/config.mk $(3) $(KIT)/dont_use.txt,$(DONT_USE) $(4))
+	@$$(call stamp,$$@,$(5) $(PART_PKG) $(DCS_ROOT)/flow/$(1)/config.mk $(3) $(KIT)/dont_use.txt,$$(DONT_USE) $(4))
 
 $(2)/1_synth.v: $(2)/.synth.stamp
 	rm -rf $(2)/orfs && mkdir -p $(2)
 	@echo "== $(1): synthesis into $(2)"
-	$(ORFS) DESIGN_CONFIG=$(DCS_ROOT)/flow/$(1)/config.mk WORK_HOME=$(2)/orfs \
+	$$(ORFS) DESIGN_CONFIG=$(DCS_ROOT)/flow/$(1)/config.mk WORK_HOME=$(2)/orfs \
 		DCS_RTL="$(5)" SDC_FILE=$(3) $(4) $(2)/orfs/results/asap7/$(1)/base/1_2_yosys.v \
 		> $(2)/1_synth.log 2>&1
 	cp $(2)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
