@@ -441,54 +441,22 @@ foreach net [$block getNets] {
   }
 }
 
-# Add the nets of the cells beside them
-# The router stopped with DRT-1231 on pins of untouched cells near new
-# ones, so every signal net on a cell within 1 um of a changed cell in its
-# own row or the rows beside it is routed again too. Macros and clock nets
-# keep their wires.
-set bucket [expr {2 * $dbu}]
-set grid {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set i [expr {[$box xMin] / $bucket}]} {$i <= [$box xMax] / $bucket} {incr i} {
-    for {set j [expr {[$box yMin] / $bucket}]} {$j <= [$box yMax] / $bucket} {incr j} {
-      dict lappend grid $i,$j $inst
-    }
-  }
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $dbu}]
-  set x1 [expr {[$box xMax] + $dbu}]
-  set y0 [expr {[$box yMin] - $row_height}]
-  set y1 [expr {[$box yMax] + $row_height}]
-  for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
-    for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
-      if {![dict exists $grid $i,$j]} continue
-      foreach other [dict get $grid $i,$j] {
-        if {[[$other getMaster] isBlock]} continue
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" ||
-              [dict exists $reroute [$net getName]]} continue
-          dict set reroute [$net getName] $net
-          incr neighbours
-        }
-      }
-    }
-  }
-}
-
-dict for {name net} $reroute {
+# Route every signal net again
+# Rerouting only the changed nets, and then the nets of their neighbours,
+# stopped on DRT-1231 at scan pins of nets that the ECO had not touched,
+# one after another (runs/part-eco-1.rst). Every signal wire is therefore
+# destroyed and the detailed router lays the whole partition again on the
+# global route's guides, which are kept for the untouched nets and made
+# again for the changed ones.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-puts "eco: $changed_insts cells new, resized or moved; [dict size $reroute] nets to route again, $neighbours of them beside the changed cells"
+puts "eco: $changed_insts cells new, resized or moved; [dict size $reroute] nets changed; the wires of all $rerouted signal nets destroyed"
 
 # Connect new cells to the supplies
 global_connect

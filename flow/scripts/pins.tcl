@@ -52,11 +52,14 @@ if {$::dcs_level eq "dcs_part"} {
     set_io_pin_constraint -pin_names $names -region bottom:$x_lo-$x_hi
   }
 
-  # Observation pins are on the west edge, those of the south row at the
-  # mouth of the south margin and those of the north row around the middle
-  # channel, so that their registers sit beside the edge on the way in.
+  # Observation pins are on the west edge, those of the south row above
+  # the mouth of the south margin and those of the north row around the
+  # middle channel, so that their registers sit beside the edge on the way
+  # in. Each row's 100 pins take 100 um of the edge: in 40 um, their
+  # registers and buffers filled the 7 um margin and left 1,461 of the top
+  # router's 1,538 violations there (runs/top-route-1.rst).
   set north_row_y [expr {double([lindex [[$block findInst u_part4] getLocation] 1]) / $dbu}]
-  foreach row {0 1} lo [list 1.0 [expr {$north_row_y - 30.0}]] {
+  foreach row {0 1} lo [list 1.0 [expr {$north_row_y - 60.0}]] {
     set names {}
     for {set k [expr {4 * $row}]} {$k < 4 * $row + 4} {incr k} {
       for {set bit [expr {24 * $k}]} {$bit < 24 * $k + 24} {incr bit} {
@@ -64,7 +67,7 @@ if {$::dcs_level eq "dcs_part"} {
       }
       lappend names "obs_valid\[$k\]"
     }
-    set_io_pin_constraint -pin_names $names -region left:$lo-[expr {$lo + 40.0}]
+    set_io_pin_constraint -pin_names $names -region left:$lo-[expr {$lo + 100.0}]
   }
 
   # The partition chains pass straight through, so their ports stand over
