@@ -40,3 +40,15 @@ flow's own report on the extracted parasitics; sign-off's figures are in
 ``runs/part-signoff-3.rst``. The register arrivals spread over 130 ps, which
 is more than the flat skew limit of 100 ps on its own, and their latest is
 130 ps over the 300 ps that the plan gives the partition.
+
+Rebuilt again on a new machine
+------------------------------
+
+The build folder was lost with the machine, and the partition was rebuilt
+from synthesis with ``make THREADS=4 part-finish part-abstract`` at commit
+e2e0a45, whose Makefile reads the dont-use list when synthesis runs (a clean
+build had synthesized before the kit was made). Every figure above came out
+the same: 84,071 cells, placed WNS -5.4 ps, 9,941 hold buffers, register
+arrivals 300.1 to 429.8 ps, 0 router violations, final func SS setup
+-12.2 ps and FF hold +2.3 ps, shift SS/FF hold +27.8/+6.5 ps. The flow at a
+fixed thread count repeats exactly.

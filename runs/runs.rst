@@ -28,8 +28,13 @@ top-cts-1              dcs_top   clock tree   -302.4     -29,008     -27.4     n
 top-place-6            dcs_top   placement    -141.4     -4,016      +15.1     45,688    not routed  not read
 top-route-1            dcs_top   GDS          -3,924.6   -444,100    -736 FF   60,055    1,538       not read
                                               (final)                                    (router)
+top-place-7            dcs_top   placement    -171.5     -4,097      +16.0     41,177    not routed  not read
+top-cts-2              dcs_top   clock tree   -280.9     -42,726     -17.1     n/a       not routed  not read
+top-route-2            dcs_top   detailed     -280.9     -43,766     -18.3     61,711    34,187      not read
+                                 route,       (global                                    (pass 1,
+                                 stopped      route)                                     stopped)
 =====================  ========  ===========  =========  ==========  ========  ========  ==========  ========================
 
 Records: ``part-synth-mac.rst``, ``part-place-1.rst``, ``part-synth-abc.rst``,
 ``part-place-2.rst``, ``part-place-3.rst``, ``top-place-1.rst``,
-``top-place-2.rst``, ``top-place-3.rst``, ``top-place-4.rst`` (placements 4 to 6), ``top-cts-1.rst``, ``top-route-1.rst``, ``top-signoff-1.rst``, ``part-route-3.rst``, ``part-signoff-3.rst``, ``part-eco-1.rst``, ``part-gatesim-1.rst``, ``part-route-1.rst``, ``part-route-2.rst``.
+``top-place-2.rst``, ``top-place-3.rst``, ``top-place-4.rst`` (placements 4 to 6), ``top-cts-1.rst``, ``top-route-1.rst``, ``top-signoff-1.rst``, ``part-route-3.rst``, ``part-signoff-3.rst``, ``part-eco-1.rst``, ``part-gatesim-1.rst``, ``part-route-1.rst``, ``part-route-2.rst``, ``top-route-2.rst`` (placement 7, its tree and the stopped route).

@@ -23,7 +23,9 @@ the flow of commit 8d8fa60 on the same partition, and the bench figures from
 commit 24ee3df, unless a row names another commit.
 
 The partition is rebuilt from the committed flow and routed to GDS with 0
-router violations (`runs/part-route-3.rst`). Its full sign-off is OPEN: 23
+router violations (`runs/part-route-3.rst`); a second rebuild from synthesis
+on a new machine (Makefile of commit e2e0a45) gave the same figures to the
+tenth of a picosecond. Its full sign-off is OPEN: 23
 checks pass, among them LVS, DRC, equivalence, the rtl comparison, gate-level
 runs from every start, IR drop (0.31%) and mutants, and five stay open in
 `signoff/pending` (size, slack at -12.2 ps, clocks, electrical, record), see
@@ -33,7 +35,13 @@ The top is placed, its clock tree built and routed to GDS, but dirty: the
 router stopped after its four passes with 1,538 violations, and the routed
 clock and data wires around the partitions read up to 3.9 ns of setup miss
 (`runs/top-route-1.rst`). Its full sign-off ran once, see
-`runs/top-signoff-1.rst`, and every miss stands in `signoff/pending`. Its
+`runs/top-signoff-1.rst`, and every miss stands in `signoff/pending`; that
+run was cut off inside its DRC check, whose result was never read and
+stands in `signoff/pending` as a miss. A second route with the observation
+pins spread over 100 um of the west edge (commit 734418b) was stopped in its
+second router pass, and the global route's overflow was traced to the top
+logic that placement pulls into the middle channel and to the solver's
+cluster in the north strip (`runs/top-route-2.rst`). Its
 gate-level runs failed there on a race of the testbench's register port
 host, which is fixed, and pass on both netlists from every start with the
 fixed host.
@@ -104,6 +112,9 @@ diagnosed).
 - The top's static IR drop (1.47%) is read with the supply fed over its whole
   M9 straps, which are its supply pins, and not at points every 50 um on
   each rail as the plan assumes for the chip's bumps.
+- The top has not been rebuilt to GDS with the flow of commit 734418b: its
+  routed figures and its sign-off come from route 1 (flow of commit
+  8d8fa60), whose build folder is gone.
 - `make signoff` has not yet been run from a clean checkout in one go. The
   partition was rebuilt that way through finish (`runs/part-route-3.rst`),
   and the top's stages were run one at a time.
