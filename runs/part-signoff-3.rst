@@ -35,3 +35,24 @@ and ir (0.31%, 1.95 mV). Figures from the run::
 The clock skew of 125 ps is over the flat limit of 100 ps inside the
 partition alone. The ECO stage for setup, the capacitance pin, the port
 buffers and the port-register skew is not yet run on this database.
+
+Sign-off of the second rebuild
+------------------------------
+
+The same run on the partition rebuilt on a new machine
+(``runs/part-route-3.rst``, same figures), ``-j 6``::
+
+   SIGNOFF FAIL dcs_part (not signed off): 22 passed; failed: rtl; open: size, slack, clocks, electrical, record
+
+Every open check reads as before (setup -12.2 ps on 11 of 19,299 endpoints,
+hold +2.3 ps at FF, 77.7 mW). LVS, DRC, gatesim (24 of 24), equiv, bench,
+coverage, mutants and ir pass again. The rtl check now fails where the
+first run passed: its random comparison found 32 differences, all in cycle
+0 and all on bits 48 to 63 of the write data of the observation macros
+(``u_obs_lo.u_macro/wd_in[48]`` and on), and it names
+``u_obs_port.ram_wdata[48]`` among the 18 compare points that rest on random
+cycles only. Those bits carry no observation data (a word holds 48 bits of
+I and Q). Not yet diagnosed: why the same netlist and RTL passed the first
+run, and whether the RTL leaves the upper write-data register unloaded
+until the first capture while the netlist holds it constant. The miss
+stands in ``signoff/pending``.

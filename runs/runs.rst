@@ -37,4 +37,4 @@ top-route-2            dcs_top   detailed     -280.9     -43,766     -18.3     6
 
 Records: ``part-synth-mac.rst``, ``part-place-1.rst``, ``part-synth-abc.rst``,
 ``part-place-2.rst``, ``part-place-3.rst``, ``top-place-1.rst``,
-``top-place-2.rst``, ``top-place-3.rst``, ``top-place-4.rst`` (placements 4 to 6), ``top-cts-1.rst``, ``top-route-1.rst``, ``top-signoff-1.rst``, ``part-route-3.rst``, ``part-signoff-3.rst``, ``part-eco-1.rst``, ``part-gatesim-1.rst``, ``part-route-1.rst``, ``part-route-2.rst``, ``top-route-2.rst`` (placement 7, its tree and the stopped route).
+``top-place-2.rst``, ``top-place-3.rst``, ``top-place-4.rst`` (placements 4 to 6), ``top-cts-1.rst``, ``top-route-1.rst``, ``top-signoff-1.rst``, ``part-route-3.rst``, ``part-signoff-3.rst``, ``part-eco-1.rst``, ``part-gatesim-1.rst``, ``part-route-1.rst``, ``part-route-2.rst``, ``top-route-2.rst`` (placement 7, its tree and the stopped route), ``part-eco-2.rst``.

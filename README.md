@@ -25,11 +25,15 @@ commit 24ee3df, unless a row names another commit.
 The partition is rebuilt from the committed flow and routed to GDS with 0
 router violations (`runs/part-route-3.rst`); a second rebuild from synthesis
 on a new machine (Makefile of commit e2e0a45) gave the same figures to the
-tenth of a picosecond. Its full sign-off is OPEN: 23
-checks pass, among them LVS, DRC, equivalence, the rtl comparison, gate-level
-runs from every start, IR drop (0.31%) and mutants, and five stay open in
-`signoff/pending` (size, slack at -12.2 ps, clocks, electrical, record), see
-`runs/part-signoff-3.rst`.
+tenth of a picosecond. Its full sign-off, run again on the
+rebuild, FAILS: 22 checks pass, among them LVS, DRC, equivalence, gate-level
+runs from every start, IR drop (0.31%) and mutants; the rtl comparison,
+which passed on the first run of the same netlist, now finds 32 cycle-0
+differences on unused write-data bits of the observation macros (not yet
+diagnosed), and five stay open in `signoff/pending` (size, slack at
+-12.2 ps, clocks, electrical, record), see `runs/part-signoff-3.rst`. The
+ECO stage now routes the whole partition again and passed the first router
+pass without DRT-1231, but has not completed (`runs/part-eco-2.rst`).
 
 The top is placed, its clock tree built and routed to GDS, but dirty: the
 router stopped after its four passes with 1,538 violations, and the routed
