@@ -136,6 +136,12 @@ $(eval $(call stage_rule,dcs_top,place,top_place,$(BUILD)/dcs_top/2_pdn.odb,3_pl
 part-flow: part-place
 top-flow: top-place
 
+# The top's IR feed points, one of each rail on a 50 um array on its M9
+# straps, read from its grid; the fragment is committed with the script.
+ir-sources: $(BUILD)/dcs_top/2_pdn.odb
+	cd $(DCS_ROOT) && DCS_IN=$< DCS_OUT=signoff/dcs_top.sources.toml \
+		$(OPENROAD) scripts/ir_sources.tcl
+
 # clock tree, routing, finishing and the hand-off views of both levels
 include $(DCS_ROOT)/flow/stages.mk
 include $(DCS_ROOT)/flow/stages_top.mk

@@ -1,5 +1,5 @@
 # Plecotus-DCS top
-include = "signoff/dcs_top.limits.toml"
+include = ["signoff/dcs_top.limits.toml", "signoff/dcs_top.sources.toml"]
 design = "designs/dcs_top.json"
 
 [files]
