@@ -1,6 +1,9 @@
 # Plecotus-DCS top
 include = ["signoff/dcs_top.limits.toml", "signoff/dcs_top.sources.toml"]
 design = "designs/dcs_top.json"
+# The flat top holds eight partitions of 84,000 cells each, and its DRC deck
+# runs over 593 windows of it, so every tool's time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/dcs_top/1_synth.v"

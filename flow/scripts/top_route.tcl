@@ -1,4 +1,7 @@
 # Top routing
+#
+# Reads the database that top_grt.tcl repaired on its guides, lays the
+# guides afresh and routes.
 
 source $::env(DCS_ROOT)/flow/scripts/common.tcl
 
@@ -46,47 +49,11 @@ if {$overflow eq ""} {
   utl::error FLW 101 "no overflow figure in the global route log"
 }
 puts "route: global route overflow $overflow"
-set overflow_first $overflow
 estimate_parasitics -placement
 report_stage "global route"
 set wns_global [expr {1e12 * [sta::worst_slack_cmd max]}]
 set tns_global [expr {1e12 * [sta::total_negative_slack_cmd max]}]
 set hold_global [expr {1e12 * [sta::worst_slack_cmd min]}]
-
-# electrical repair on the global route
-# Placement and the tree estimate each wire straight across the partitions,
-# but the guides take it around them through the channels, and on the
-# guides' parasitics the first route of placement 7 read -5.2 ns of setup
-# and 339 slew violations. repair_design buffers those nets (to -2.4 ns on
-# the same route); the added cells are legalized and the whole design is
-# routed again, since the first guides no longer fit it. Setup repair on
-# the guides ran for over 20 minutes without ending its first pass on
-# that route, and is left out.
-estimate_parasitics -global_routing
-report_stage "global route parasitics"
-set cells_before [llength [$block getInsts]]
-repair_design
-report_stage "repair_design"
-set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
-puts "route: $repair_cells cells added on the global route"
-detailed_placement
-check_placement -verbose
-utl::teeStringBegin
-set failed [catch {global_route -use_cugr -allow_congestion -verbose} message]
-set route_log [utl::teeStringEnd]
-if {$failed} {
-  utl::error FLW 104 "second global route failed: $message"
-}
-set overflow ""
-regexp -line {^Total wire overflow:\s+(\d+)} $route_log -> overflow
-if {$overflow eq ""} {
-  utl::error FLW 105 "no overflow figure in the second global route log"
-}
-puts "route: second global route overflow $overflow"
-estimate_parasitics -global_routing
-report_stage "repaired global route"
-set wns_repaired [expr {1e12 * [sta::worst_slack_cmd max]}]
-report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_grt_drv.rpt
 
 # repair antennas
 # ASAP7 has no antenna rules, so this finds nothing there today.
@@ -120,9 +87,8 @@ if {![design_is_routed]} {
 }
 
 set fh [open $report_dir/${stage}.rpt w]
-puts $fh [format "global route overflow %s, %s after repair\nWNS at global route %.1f ps\nTNS at global route %.1f ps\nhold at global route %.1f ps" \
-  $overflow_first $overflow $wns_global $tns_global $hold_global]
-puts $fh [format "cells added on the global route %d\nWNS on the repaired global route %.1f ps" $repair_cells $wns_repaired]
+puts $fh [format "global route overflow %s\nWNS at global route %.1f ps\nTNS at global route %.1f ps\nhold at global route %.1f ps" \
+  $overflow $wns_global $tns_global $hold_global]
 puts $fh "router violations $violations"
 puts $fh [format "utilization %.1f%%\ncells %d" [expr {100.0 * [dcs_cell_area] / [dcs_free_area]}] \
   [llength [$block getInsts]]]
