@@ -4,12 +4,11 @@ PART_SHIFT_SDC = $(SDC_DIR)/dcs_part_shift.sdc
 
 $(eval $(call stage_rule,dcs_part,cts,cts,$(BUILD)/dcs_part/3_place.odb,4_cts.odb,$(PART_SDC) $(KIT)/clock_cells.txt))
 $(eval $(call stage_rule,dcs_part,route,route,$(BUILD)/dcs_part/4_cts.odb,5_route.odb,$(PART_SDC)))
-$(eval $(call stage_rule,dcs_part,finish,finish,$(BUILD)/dcs_part/5_route.odb,6_final.odb,$(PART_SDC) $(PART_SHIFT_SDC)))
-
-# The ECO on the routed database stands beside the chain until its detailed
-# route completes. Every attempt so far stopped on DRT-1231 at scan pins of
-# nets that the ECO had not touched (runs/part-eco-1.rst).
+# The ECO repairs the routed database (clock branches, port buffers,
+# electrical, setup and hold on the extracted wires) and routes every signal
+# net again; the final stage reads its database (runs/part-eco-3.rst).
 $(eval $(call stage_rule,dcs_part,eco,eco,$(BUILD)/dcs_part/5_route.odb,5_1_eco.odb,$(PART_SDC) $(PART_SHIFT_SDC) $(KIT)/clock_cells.txt))
+$(eval $(call stage_rule,dcs_part,finish,finish,$(BUILD)/dcs_part/5_1_eco.odb,6_final.odb,$(PART_SDC) $(PART_SHIFT_SDC)))
 
 # The GDS, DEF, netlist and SPEF come with the final database.
 part-gds: part-finish
