@@ -300,7 +300,7 @@ dict for {name iterms} $slow_leaves {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] eco_clk_split_$split_buffers]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block eco_clk_split_$split_buffers]
+  set net [odb::dbNet_create $block eco_clk_split_${split_buffers}_y]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
   [$buffer findITerm Y] connect $net

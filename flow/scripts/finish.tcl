@@ -90,6 +90,23 @@ if {$loose > 0} {
   utl::error FLW 70 "$loose supply pins unconnected"
 }
 
+# Give each net a name that no instance has
+# A net named like an instance reads in Verilog as a wire and a cell of one
+# name, which Yosys refuses, and its SPEF nodes (NET:INDEX) read as the
+# instance's pins. The ECO of commit 734418b named its clock split nets so.
+set renamed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new ${name}_net
+  if {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+    utl::error FLW 72 "net $name shares its name with an instance, and $new is taken"
+  }
+  $net rename $new
+  lappend renamed $name
+}
+puts "finish: [llength $renamed] nets renamed apart from instances of their name: $renamed"
+
 # Write the database, DEF and netlist
 # extract_parasitics drops the router's patches, so these come first.
 dcs_write $::env(DCS_OUT)
