@@ -204,6 +204,16 @@ part-image: $(BUILD)/dcs_part/3_place.odb
 top-image: $(BUILD)/dcs_top/3_place.odb
 	cd $(DCS_ROOT) && DCS_LEVEL=dcs_top DCS_IN=$< DCS_OUT=runs/dcs_top_place.png $(OPENROAD) $(SCRIPTS)/image.tcl
 
+# routed pictures from the GDS: the level's own wires on M2 to M7, each
+# instance as its outline
+PYTHON_EXE ?= python3
+
+part-route-image: $(BUILD)/dcs_part/6_final.gds
+	$(PYTHON_EXE) $(SCRIPTS)/gds_image.py $< runs/dcs_part_route.png 1200
+
+top-route-image: $(BUILD)/dcs_top/6_final.gds
+	$(PYTHON_EXE) $(SCRIPTS)/gds_image.py $< runs/dcs_top_route.png 1600
+
 clean-part:
 	rm -rf $(BUILD)/dcs_part
 clean-top:
