@@ -8,87 +8,88 @@ The top (`dcs_top`) holds the capture scheduler, one shared Cholesky solver and
 the register port. The specification is `doc/plan.rst`, the port and register
 behavior `doc/interface.rst`.
 
-![Routed partition](runs/dcs_part_final.png)
+![Routed top](runs/dcs_top_route.png)
 
-The picture is the routed partition (cell density in 2.16 um tiles, macros
-grey, pins red), from the run recorded in `runs/part-route-3.rst`. The placed
-partition is in `runs/dcs_part_place.png`, the placed top in
-`runs/dcs_top_place.png` (placement 5 of `runs/top-place-4.rst`).
+The picture is the routed top of `runs/top-route-3.rst`, drawn from its GDS
+(`make top-route-image`): the top's own wires on M2 (blue), M3 (green), M4
+(orange), M5 (violet), M6 (cyan) and M7 (red, with the M7 straps), the eight
+partitions as outlines. The routed partition after its ECO is in
+`runs/dcs_part_route.png` (`runs/part-eco-3.rst`), the placed partition in
+`runs/dcs_part_place.png` and the placed top in `runs/dcs_top_place.png`
+(placement 5 of `runs/top-place-4.rst`).
 
 ## Status
 
-The design is not signed off. The partition's figures come from its rebuild
-with the flow of commit 9f7947b and the RTL of commit 3e1d5d0, the top's from
-the flow of commit 8d8fa60 on the same partition, and the bench figures from
-commit 24ee3df, unless a row names another commit.
+The design is not signed off. The partition's figures come from its route
+of commit 9f7947b's flow and the RTL of commit 3e1d5d0, repaired by the ECO
+of commit 734418b and finished by the flow of commit cb12d82; the top's from
+placement 7 and tree 2 (commit 734418b) routed by the flow of commit 2d1488e;
+the bench figures from commit 24ee3df, unless a row names another commit.
 
-The partition is rebuilt from the committed flow and routed to GDS with 0
-router violations (`runs/part-route-3.rst`); a second rebuild from synthesis
-on a new machine (Makefile of commit e2e0a45) gave the same figures to the
-tenth of a picosecond. Its full sign-off, run again on the
-rebuild, FAILS: 22 checks pass, among them LVS, DRC, equivalence, gate-level
-runs from every start, IR drop (0.31%) and mutants; the rtl comparison,
-which passed on the first run of the same netlist, now finds 32 cycle-0
-differences on unused write-data bits of the observation macros (not yet
-diagnosed), and five stay open in `signoff/pending` (size, slack at
--12.2 ps, clocks, electrical, record), see `runs/part-signoff-3.rst`. The
-ECO stage now routes the whole partition again and passed the first router
-pass without DRT-1231, but has not completed (`runs/part-eco-2.rst`).
+The partition is routed to GDS with 0 router violations, and its ECO stage
+(`make part-eco`), now in the chain, repairs the routed database and routes
+every signal net again, with 0 violations (`runs/part-eco-3.rst`). Its full
+sign-off on that database (`runs/part-signoff-4.rst`) passes 22 checks,
+among them LVS, DRC, equivalence, rtl, gate-level runs, IR drop (0.31%),
+clocks and electrical; three checks failed only on their stale rows in
+`signoff/pending` (now removed), and size (80,585 cells against 75,000),
+slack (-1.0 ps at SS on 2 endpoints) and record stay open.
 
-The top is placed, its clock tree built and routed to GDS, but dirty: the
-router stopped after its four passes with 1,538 violations, and the routed
-clock and data wires around the partitions read up to 3.9 ns of setup miss
-(`runs/top-route-1.rst`). Its full sign-off ran once, see
-`runs/top-signoff-1.rst`, and every miss stands in `signoff/pending`; that
-run was cut off inside its DRC check, whose result was never read and
-stands in `signoff/pending` as a miss. A second route with the observation
-pins spread over 100 um of the west edge (commit 734418b) was stopped in its
-second router pass, and the global route's overflow was traced to the top
-logic that placement pulls into the middle channel and to the solver's
-cluster in the north strip (`runs/top-route-2.rst`). Its
-gate-level runs failed there on a race of the testbench's register port
-host, which is fixed, and pass on both netlists from every start with the
-fixed host.
+The top is routed to GDS with 5,498 router violations, 4,852 of them in the
+7 um west margin, where 2,576 hold buffers of the observation inputs stand
+(`runs/top-route-3.rst`). Its repair on the guides' parasitics is a stage of
+its own (`make top-grt`) and took the guides' setup from -5.2 ns to
+-1.69 ns. The top's full sign-off on that route is in
+`runs/top-signoff-2.rst`, and each of its misses stands in
+`signoff/pending`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | branch cycles (workload, worst branch) | 29,000 | 28,622 | bench run `test=workload,mask=85` |
 | branch cycles, one receiver at 1 sample in 3 clocks | recorded | 28,622 | bench run `test=spacing` |
 | branch cycles, strobe rate changed after the triggers | 29,000 | 28,630 | bench run `test=rate` |
-| testbench | BENCH PASS, 12 runs at most | 12 of 12 pass at both levels | `signoff run --only design,bench` |
-| line and branch coverage | 90% | partition 99.5% and 99.5%, top passes | `signoff run` of both levels |
-| mutants caught | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20, partition 27 of 30 and 14 of 20 | `signoff run --only mutants` |
-| partition cells (synthesized) | 25,000 estimate, 75,000 bar | 80,585 buffers and ties aside (84,071 in all) | `runs/part-route-3.rst` |
+| testbench | BENCH PASS, 12 runs at most | passes at both levels | `runs/part-signoff-4.rst`, `runs/top-signoff-2.rst` |
+| line and branch coverage | 90% | partition 99.5% and 99.5%, top passes | same runs |
+| mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 and 14 of 20; top passes | same runs |
+| partition cells (synthesized) | 25,000 estimate, 75,000 bar | 80,585 buffers and ties aside, misses | `runs/part-signoff-4.rst` |
 | top cells (synthesized) | 16,000 estimate, 48,000 bar | 35,305 | `make top-synth` |
 | partition placed WNS at SS, no tree | -47 ps or better | -5.4 ps | `runs/part-route-3.rst` |
-| partition setup / hold at sign-off | 0 ps | -12.2 ps at SS (11 endpoints) / +2.3 ps at FF | `runs/part-signoff-3.rst` |
-| partition clock arrival at registers | 300 ps planned, skew 100 ps | 300.1 to 429.8 ps at the tree; sign-off skew 125 ps | `runs/part-route-3.rst` |
-| partition static IR drop at SS, 2 mW a SRAM | 1% share | 0.31% (1.95 mV) | `runs/part-signoff-3.rst` |
-| top placed WNS at SS | -47 ps or better | -141.4 ps (placement 6), misses | `runs/top-place-4.rst` |
-| top router violations | 0 | 1,538 after four passes | `runs/top-route-1.rst` |
+| partition setup / hold at sign-off | 0 ps | -1.0 ps at SS (2 endpoints) / +7.3 ps at FF | `runs/part-signoff-4.rst` |
+| partition clock skew at sign-off | 100 ps planned | 119.0 ps; port registers within 35.8 ps | `runs/part-signoff-4.rst` |
+| partition static IR drop at SS, 2 mW a SRAM | 1% share | 0.31% (1.95 mV) | `runs/part-signoff-4.rst` |
+| top placed WNS at SS | -47 ps or better | -171.5 ps (placement 7), misses | `runs/top-route-2.rst` |
+| top router violations | 0 | 5,498 after six passes | `runs/top-route-3.rst` |
+| top static IR drop at SS, fed every 50 um on M9 | 2% share | see `runs/top-signoff-2.rst` | `signoff run` of the top |
 | partition outline at 53% | fixed at RTL freeze | 142.992 x 196.560 um | floorplan of commit e8d27ef |
-| scan shift through every chain | pass | partition: 4 chains shift (placed netlist); top: 35 chains shift their length (tree 1 with the routed partition's netlist) | `scripts/check_scan.sh` |
+| scan shift through every chain | pass | partition: 4 chains shift their length (final netlist of the ECO); top: see `runs/top-signoff-2.rst` | `make check-scan-part check-scan-top` |
 | no control output unknown after reset | pass | pass at both levels (RTL of commit 3e1d5d0) | `scripts/check_reset_x.sh` |
-| flat timing, insertion 600 ps, skew 100 ps | pass | fails: func SS setup -3,938.7 ps, hold -1,507.0 ps | `scripts/flat_timing.tcl` on the routed top |
-| SLVT share | 28% at most | partition 0.2% (187 of 99,310 cells), top 0% | tree stage reports |
+| flat timing, insertion 600 ps, skew 100 ps | pass | fails: func SS setup -6,446.7 ps, hold -1,192.1 ps; clk_core insertion 565.4 to 1,480.9 ps, skew 915.6 ps (route 3) | `make flat-timing` |
+| SLVT share and cell list, final netlists | 28% at most, listed cells | pass: partition 0.7% (667 of 98,045), top 0% | `scripts/check_cells.py` on both `6_final.v` (route 3, ECO 3) |
 
-Open: the top's clock tree (its registers reach 733.7 to 1000.8 ps and the
-partition pins 328 to 517 ps, against the plan's 250 ps to the pins and 600 ps
-in all), timing repair at the top after routing, the last router violations
-at the top, the partition's setup, port-register skew, one clock pin's slew,
-one capacitance pin and five bare ports (the ECO stage `make part-eco` repairs
-them but its detailed route stops on DRT-1231, `runs/part-eco-1.rst`), and
-the top's rtl comparison (two scheduler registers differ, not yet
-diagnosed).
+Open: the top's clock tree (its registers reach 751 to 982 ps, which makes
+the hold buffers of the west margin), the top's router violations and the
+timing of its routed wires, the east-west demand of the middle channel (the
+partition's abstract leaves the top only M7, a north-south layer, over each
+partition), the partition's last picosecond and its cell count, and the
+top's rtl comparison (27 registers and the 8 fbrx_trig outputs rest on 27
+flops that synthesis left unnamed).
 
 ## Known weaknesses
 
-- The top's stages were run with `make -o` on the partition's and the earlier
-  top stages' files, so that an unrelated stamp change (a common script, an
-  assertion-only RTL edit) did not rebuild them. Placement 6 and its tree read
-  the views of the rebuilt partition; the top's floorplan and grid were made
-  with the views of route 2, whose LEF is the same. A clean `make signoff`
-  rebuilds every stage.
+- The stages were run with `make -o` on earlier databases, so that a
+  changed script or view did not rebuild what came before: the top's route 3
+  read placement 7 and tree 2, made with the partition's route-3 views, and
+  its final stage and sign-off read the partition after its ECO, whose LEF is
+  the same. The ECO itself ran with `flow/scripts/eco.tcl` of commit 734418b;
+  the committed script names its clock split nets apart from their buffers,
+  which the final stage now also does for any net, so a clean `make signoff`
+  rebuilds every stage and routes the partition's ECO again.
+- The partition's rtl comparison passed in sign-off 4 but found 32 cycle-0
+  differences in sign-off 3 on the same kind of netlist: the unreset
+  registers `u_obs_port.ram_wdata[63:48]` only load zero, synthesis ties the
+  macro inputs to 0, and the RTL holds a free starting value until the first
+  request. A random draw may find it again; a reset or a 48-bit register
+  would remove it and needs a partition rebuild.
 - The rtl check pairs 80 partition registers that synthesis merged or dropped
   (listed under `[[retimed]]` in `signoff/dcs_part.toml`) only over its random
   runs, not by proof, although its help says merged registers are handled.
@@ -113,12 +114,13 @@ diagnosed).
   `flow/scripts/pins.tcl`; the top's does.
 - The partition's register clock arrivals spread over 130 ps, more than the
   flat skew limit of 100 ps before the top adds its own.
-- The top's static IR drop (1.47%) is read with the supply fed over its whole
-  M9 straps, which are its supply pins, and not at points every 50 um on
-  each rail as the plan assumes for the chip's bumps.
-- The top has not been rebuilt to GDS with the flow of commit 734418b: its
-  routed figures and its sign-off come from route 1 (flow of commit
-  8d8fa60), whose build folder is gone.
+- The top's static IR drop is read with the supply fed at one point of each
+  rail on a 50 um array on the M9 straps (`signoff/dcs_top.sources.toml`,
+  generated by `scripts/ir_sources.tcl`, `make ir-sources`); the chip's
+  real bumps are not known here.
+- A second CUGR global route in one session failed (GRT-0076), so the top's
+  repair on the guides saves its database and the routing stage lays the
+  guides again in a new session.
 - `make signoff` has not yet been run from a clean checkout in one go. The
   partition was rebuilt that way through finish (`runs/part-route-3.rst`),
   and the top's stages were run one at a time.
@@ -162,11 +164,12 @@ placement with its floorplan rules (`make ci-flow`), the top's synthesis, and
 
 ## Building
 
-    make part-finish part-abstract    # partition to GDS, LEF and Liberty views, into build/dcs_part
-    make top-finish                   # top to GDS, into build/dcs_top, from the partition's views
-    make part-eco                     # ECO on the routed partition (not in the chain yet)
+    make part-finish part-abstract    # partition to GDS (through its ECO), LEF and Liberty views, into build/dcs_part
+    make top-finish                   # top to GDS (through top-grt and top-route), into build/dcs_top
+    make ir-sources                   # the top's IR feed points from its grid, signoff/dcs_top.sources.toml
     make signoff                      # both levels, sign-off and the project's own checks
     make part-image top-image         # runs/dcs_part_place.png, runs/dcs_top_place.png
+    make part-route-image top-route-image  # runs/dcs_part_route.png, runs/dcs_top_route.png (KLayout's Python)
 
 Every stage reads the database of the one before and writes its own, and it
 reruns only when the content of its inputs or its thread count changes. Keep
