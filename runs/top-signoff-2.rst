@@ -7,8 +7,8 @@ its ECO (``runs/part-eco-3.rst``), and the top's IR fed at one point of
 each rail on a 50 um array of its M9 straps (``signoff/dcs_top.sources.toml``,
 commit beb10fc). It started at 19:44 beside the partition's sign-off and was
 stopped with the session before its DRC and the checks after it had ended,
-so it gave no verdict. The DRC deck had finished about 150 of its 593
-windows, at some four windows a minute.
+so it gave no verdict. The DRC deck had finished 306 of its 593 windows
+by 21:34, at four to five windows a minute.
 
 Read before the stop:
 
@@ -92,6 +92,5 @@ are 600 ps and 100 ps. clk_reg reaches its 85 sinks within 12 ps.
 partition's 98,045 cells and 0% of the top's, every cell on the list.
 
 ``make check-scan-part`` shifts the partition's 4 chains their length
-(PASS) on the ECO's final netlist. ``make check-scan-top`` on route 3's
-netlists was still simulating when the session stopped, and has no
-result for this route.
+(PASS) on the ECO's final netlist, and ``make check-scan-top`` the top's 35
+chains through both final netlists of route 3 (PASS).

@@ -41,7 +41,7 @@ The top is routed to GDS with 5,498 router violations, 4,852 of them in the
 its own (`make top-grt`) and took the guides' setup from -5.2 ns to
 -1.69 ns, but the routed setup reads -7.28 ns at SS. The top's full
 sign-off on that route (`runs/top-signoff-2.rst`) ran every check but was
-stopped inside DRC (about 150 of 593 windows) with its later checks, so it
+stopped inside DRC (306 of 593 windows) with its later checks, so it
 has no verdict; each miss that it read stands in `signoff/pending`, and the
 checks it did not read stand there as not read.
 
@@ -63,7 +63,7 @@ checks it did not read stand there as not read.
 | top router violations | 0 | 5,498 after six passes | `runs/top-route-3.rst` |
 | top static IR drop at SS, fed every 50 um on M9 | 2% share | not read: the sign-off of route 3 stopped inside DRC, before ir | `runs/top-signoff-2.rst` |
 | partition outline at 53% | fixed at RTL freeze | 142.992 x 196.560 um | floorplan of commit e8d27ef |
-| scan shift through every chain | pass | partition: 4 chains shift their length (final netlist of the ECO); top: 35 chains shifted on route 1's netlists, not finished on route 3's | `make check-scan-part check-scan-top` |
+| scan shift through every chain | pass | partition: 4 chains shift their length (final netlist of the ECO); top: 35 chains shift their length (route 3's final netlists) | `make check-scan-part check-scan-top` |
 | no control output unknown after reset | pass | pass at both levels (RTL of commit 3e1d5d0) | `scripts/check_reset_x.sh` |
 | flat timing, insertion 600 ps, skew 100 ps | pass | fails: func SS setup -6,446.7 ps, hold -1,192.1 ps; clk_core insertion 565.4 to 1,480.9 ps, skew 915.6 ps (route 3) | `make flat-timing` |
 | SLVT share and cell list, final netlists | 28% at most, listed cells | pass: partition 0.7% (667 of 98,045), top 0% | `scripts/check_cells.py` on both `6_final.v` (route 3, ECO 3) |
