@@ -26,11 +26,11 @@ repair_design found 339 slew and 29 capacitance violations and inserted
 1,027 buffers on 335 nets; repair_timing removed 340 buffers, inserted 305
 and resized 2,809 cells (1,756 of them to a faster threshold) in 17 minutes.
 
-The first try repaired and routed again in one session: its second CUGR
+The first try repaired and routed again in one openroad run: its second CUGR
 route failed with GRT-0076 (a net without guides) on an overflow of
 143,148, against 61,711 for the first, so the first route's use was still
 in the grid. The repair is therefore a stage of its own, and the routing
-stage starts a new session.
+stage starts a new openroad run.
 
 The worst path on the repaired guides is the observation input
 ``obs_data[92]`` to its register ``obs_data_q[92]`` beside the west edge

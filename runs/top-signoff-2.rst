@@ -6,7 +6,7 @@ top of ``runs/top-route-3.rst`` with the partition's GDS and views after
 its ECO (``runs/part-eco-3.rst``), and the top's IR fed at one point of
 each rail on a 50 um array of its M9 straps (``signoff/dcs_top.sources.toml``,
 commit beb10fc). It started at 19:44 beside the partition's sign-off and was
-stopped with the session before its DRC and the checks after it had ended,
+stopped before its DRC and the checks after it had ended,
 so it gave no verdict. The DRC deck had finished 306 of its 593 windows
 by 21:34, at four to five windows a minute.
 

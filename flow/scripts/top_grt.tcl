@@ -4,8 +4,8 @@
 # but the guides take it around them through the channels. This stage lays
 # the guides, repairs slew, capacitance and setup on their parasitics,
 # legalizes the changed cells and saves the database. The routing stage
-# lays its own guides afresh in a new session: a second CUGR route in the
-# same session failed (GRT-0076, a net without guides) on an overflow that
+# lays its own guides afresh in a new openroad run: a second CUGR route in
+# the same run failed (GRT-0076, a net without guides) on an overflow that
 # had grown from 61,711 to 143,148, the first route's use left in the grid.
 
 source $::env(DCS_ROOT)/flow/scripts/common.tcl
