@@ -91,33 +91,46 @@ foreach iterm $sinks {
 }
 
 # build the H-tree
-# The root stands under the clock pin and drives one node between each
-# pair of columns, which drives the tap above each of its two columns, so
-# that every tap lies the same length of strip from the pin.
-set root [trunk_buffer ctrunk_root $root_cell $clock_x [expr {$core_top - 2.0}]]
-[$root findITerm A] connect $port_net
-lappend trunk_nets [[out_net $root] getName]
+# Two roots stand under the clock pin, one for each half. Each drives a
+# node between its pair of columns, where one buffer for each column
+# drives that column's taps: one for the north partition and one for the
+# drop to the south partition. Every tap thus lies the same length of
+# strip from the pin, and every buffer drives one branch. The south tap
+# stands at the strip's foot, so that the drop, whose delay grows with
+# the square of its length, is no longer than the north partition. In top clock
+# tree 5 each buffer drove both of its branches, and the south pins came
+# to 259 to 265 ps against the 250 ps budget (runs/top-cts-5.rst).
 foreach {side pair} {w {0 1} e {2 3}} {
+  set root [trunk_buffer ctrunk_root_$side $root_cell $clock_x [expr {$core_top - 2.0}]]
+  [$root findITerm A] connect $port_net
+  lappend trunk_nets ctrunk_root_${side}_net
   set xs [lmap c $pair {lindex $columns $c 2}]
-  place_buffer ctrunk_h_$side $trunk_cell ctrunk_root [expr {([lindex $xs 0] + [lindex $xs 1]) / 2.0}] $strip_y
-  lappend trunk_nets ctrunk_h_${side}_net
+  set node_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2.0}]
   foreach c $pair {
-    place_buffer ctrunk_tap$c $trunk_cell ctrunk_h_$side [lindex $columns $c 2] $strip_y
-    lappend trunk_nets ctrunk_tap${c}_net
+    place_buffer ctrunk_h$c $trunk_cell ctrunk_root_$side $node_x $strip_y
+    lappend trunk_nets ctrunk_h${c}_net
+    set x [lindex $columns $c 2]
+    place_buffer ctrunk_tapn$c $trunk_cell ctrunk_h$c $x $strip_y
+    place_buffer ctrunk_taps$c $trunk_cell ctrunk_h$c [expr {$x + 2.0}] [expr {$north_top + 2.0}]
+    lappend trunk_nets ctrunk_tapn${c}_net ctrunk_taps${c}_net
   }
 }
 
 # drive the partition pins
-# Each tap drives a buffer beside its north partition's pin and, over an M7
-# drop across the north partition, one beside its south partition's pin in
-# the middle channel. The north branch is matched to the drop below.
+# The north tap drives a buffer beside its north partition's pin, and the
+# south tap, over an M7 drop across the north partition, one beside its
+# south partition's pin in the middle channel. The north branch is matched
+# to the drop below. (Driving the south pin from the drop directly read
+# 464 ps of slew there on the placement estimate.)
+set pin_drivers {}
 foreach column $columns c {0 1 2 3} {
   lassign $column k_north k_south x
-  place_buffer ctrunk_part$k_north $pin_cell ctrunk_tap$c $x [expr {$north_top + 2.0}]
-  place_buffer ctrunk_part$k_south $pin_cell ctrunk_tap$c $x [expr {$south_top + 2.0}]
+  place_buffer ctrunk_part$k_north $pin_cell ctrunk_tapn$c $x [expr {$north_top + 2.0}]
+  place_buffer ctrunk_part$k_south $pin_cell ctrunk_taps$c $x [expr {$south_top + 2.0}]
 }
 for {set k 0} {$k < 8} {incr k} {
   [[$block findInst u_part$k] findITerm clk_core] connect [out_net [$block findInst ctrunk_part$k]]
+  dict set pin_drivers $k ctrunk_part$k/A
 }
 
 # give the trunk double spacing
@@ -204,7 +217,7 @@ proc centre {iterms} {
 set feed_points {}
 foreach column $columns c {0 1 2 3} {
   lassign $column k_north k_south x
-  lappend feed_points [list ctrunk_tap$c $x $strip_y] [list ctrunk_tap$c $x [expr {$south_top + 2.0}]]
+  lappend feed_points [list ctrunk_tapn$c $x $strip_y] [list ctrunk_taps$c $x [expr {$south_top + 2.0}]]
 }
 set group_nets {}
 set group_drivers {}
@@ -448,14 +461,24 @@ proc group_sinks {driver} {
   }
   return $pins
 }
-# Pad a branch: delay buffers go ahead of its driver, in each round the
-# count that the smaller room of the two corners takes when rounded to the
-# nearest step, so that a branch ends within half a step of its target at
-# the corner that binds. The steps are measured by the match below and
-# refined on each branch.
+# Pad a branch: delay buffers go ahead of a load pin (a driver's input, or
+# a partition's clock pin), in each round the count that the smaller room
+# of the two corners takes when rounded to the nearest step, so that a
+# branch ends within half a step of its target at the corner that binds.
+# The steps are measured by the match below and refined on each branch.
 set pads 0
 set pad_step {}
-proc pad_branch {driver pins target} {
+proc load_location {load} {
+  set iterm [sta::sta_to_db_pin [get_pins $load]]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [centre_of [$iterm getBBox]] x y
+    return [list $x [expr {$y + 2.0}]]
+  }
+  lassign [$inst getLocation] x y
+  return [list [um $x] [um $y]]
+}
+proc pad_branch {load pins target} {
   global block pad_cell pads pad_step
   set step $pad_step
   set now [mean_arrivals $pins]
@@ -466,10 +489,10 @@ proc pad_branch {driver pins target} {
       set count [expr {min($count, int(floor($room / [dict get $step $corner] + 0.5)))}]
     }
     if {$count < 1} break
-    lassign [[$block findInst $driver] getLocation] x y
+    set location [load_location $load]
     for {set n 0} {$n < $count} {incr n} {
-      insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $driver/A] \
-        -location [list [um $x] [um $y]] -buffer_name ctrunk_pad -net_name ctrunk_pad_net
+      insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $load] \
+        -location $location -buffer_name ctrunk_pad -net_name ctrunk_pad_net
     }
     incr pads $count
     estimate_parasitics -placement
@@ -500,7 +523,7 @@ proc report_pins {label} {
 }
 
 report_pins unpadded
-foreach pin {ctrunk_root/A ctrunk_h_w/A ctrunk_tap0/A ctrunk_part4/A ctrunk_part0/A u_part4/clk_core u_part0/clk_core} {
+foreach pin {ctrunk_root_w/A ctrunk_h0/A ctrunk_tapn0/A ctrunk_taps0/A ctrunk_part4/A ctrunk_part0/A u_part4/clk_core u_part0/clk_core} {
   set a [arrivals $pin]
   puts [format "trunk: node %-16s SS %6.1f FF %6.1f ps" $pin [dict get $a SS] [dict get $a FF]]
 }
@@ -512,32 +535,45 @@ dict for {group driver} $group_drivers {
 # match each north branch to its column's drop
 # The drop is mostly wire and takes about as long at FF as at SS, while a
 # delay buffer is a cell and scales, so no count of buffers fits both
-# corners. The count that leaves the smaller of the two corners' larger
-# error is taken, measured with a first buffer.
+# corners. The pins' budget (250 ps, the eight within 15 ps) is set at SS,
+# so the count, none included, that leaves the smallest error at SS is
+# taken, measured with a first buffer that is taken out again when none
+# serves best.
+proc remove_pad {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
 proc match_branch {driver pin target} {
   global block pad_cell pads pad_step
   set before [arrivals $pin]
   lassign [[$block findInst $driver] getLocation] x y
   insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $driver/A] \
     -location [list [um $x] [um $y]] -buffer_name ctrunk_match -net_name ctrunk_match_net
+  set first [[[[$block findInst $driver] findITerm A] getNet] getFirstOutput]
   estimate_parasitics -placement
   set after [arrivals $pin]
   foreach corner {SS FF} {
     dict set pad_step $corner [expr {[dict get $after $corner] - [dict get $before $corner]}]
   }
   set best {}
-  for {set count 1} {$count <= 6} {incr count} {
-    set error 0.0
-    foreach corner {SS FF} {
-      set step [dict get $pad_step $corner]
-      set miss [expr {abs([dict get $target $corner] - [dict get $before $corner] - $count * $step)}]
-      set error [expr {max($error, $miss)}]
-    }
+  for {set count 0} {$count <= 6} {incr count} {
+    set error [expr {abs([dict get $target SS] - [dict get $before SS] - $count * [dict get $pad_step SS])}]
     if {$best eq "" || $error < [lindex $best 1]} {
       set best [list $count $error]
     }
   }
   lassign $best count error
+  if {$count == 0} {
+    remove_pad [$first getInst]
+  }
   for {set n 1} {$n < $count} {incr n} {
     insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $driver/A] \
       -location [list [um $x] [um $y]] -buffer_name ctrunk_match -net_name ctrunk_match_net
@@ -564,7 +600,7 @@ for {set k 0} {$k < 8} {incr k} {
   }
 }
 for {set k 0} {$k < 8} {incr k} {
-  pad_branch ctrunk_part$k [list u_part$k/clk_core] $latest
+  pad_branch [dict get $pin_drivers $k] [list u_part$k/clk_core] $latest
 }
 report_pins padded
 set pin_low {SS 1e9 FF 1e9}
@@ -630,7 +666,7 @@ set reg_target [dict map {corner sum} $pin_sum {expr {$sum / 8.0 + [dict get $pa
 # bring the other groups' means to the target
 dict for {group driver} $group_drivers {
   if {$group ne "observation"} {
-    pad_branch $driver [group_sinks $driver] $reg_target
+    pad_branch $driver/A [group_sinks $driver] $reg_target
   }
 }
 set main_sum {SS 0.0 FF 0.0}
@@ -693,7 +729,7 @@ puts [format "trunk: input setup room at SS: obs_* %.1f ps, ref_* %.1f ps for th
 if {$obs_room < 0 || $ref_room < 0} {
   utl::error FLW 89 "the input budgets leave no setup room at the register target"
 }
-pad_branch $driver $observation_pins $observation_target
+pad_branch $driver/A $observation_pins $observation_target
 set a [mean_arrivals $observation_pins]
 set register_mean [dict map {corner sum} $main_sum {expr {($sum + [llength $observation_pins] * [dict get $a $corner]) / \
   ($main_count + [llength $observation_pins])}}]

@@ -31,9 +31,10 @@ given a designed clock tree (2,317 hold buffers against 5,892 from the tree
 builder) and routed with no violation. Its ECO left -1.5 ps on one path,
 which a new stage mended by swapping one buffer to its SLVT twin, so it
 ends at +11.0 ps at SS and +9.1 ps of hold at FF (`runs/part-route-4.rst`).
-Its sign-off with `--record` passed 28 checks and failed only the record
-check, on the pending row that the run itself made stale
-(`runs/part-signoff-6.rst`); a run without that row has not been made.
+Its sign-off with `--record` wrote `runs/signoff.csv`
+(`runs/part-signoff-6.rst`), and the next run, with no pending row for the
+partition, reads SIGNOFF PASS dcs_part with 29 checks passed
+(`runs/part-signoff-7.rst`).
 
 The top's RTL now merges the partitions' solver and results words through
 2:1 trees along the north strip and keeps every register's name through
@@ -73,11 +74,11 @@ until the top is routed again.
 | partition placed WNS at SS, no tree | -47 ps or better | +40.9 ps after global route | `runs/part-place-4.rst` |
 | partition tree, pin to every sink at SS | 320 ps at most, flops within 50 ps, SRAMs 0 to 20 ps ahead of their flops | flops 313.5 to 346.7 ps (33.2 ps), SRAMs -7.6 to +12.7 ps against their flops, misses | `runs/part-cts-2.rst` |
 | partition setup / hold, final database | 0 ps | +11.0 ps at SS / +9.1 ps at FF | `runs/part-route-4.rst` |
-| partition sign-off | SIGNOFF PASS | 28 checks pass; record fails only on its stale pending row, now removed; not yet run again | `runs/part-signoff-6.rst` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (commit bfe9a0e) | `runs/part-signoff-7.rst` |
 | top die | 300,000 um2, aspect 1.3 to 1.5, channels 12 um | 597.696 x 459.240 um (274,486 um2, 1.301), channels 12 um | `runs/top-place-8.rst` |
 | top placement, global-route overflow | 0 | 0 (placement-stage abstract) | `runs/top-place-8.rst` |
 | top placed WNS at SS | -47 ps or better | -306.3 ps with ideal clocks (scan inputs), misses | `runs/top-place-8.rst` |
-| top tree, clock pin to partition pins | 250 ps, within 15 ps | 258.3 to 276.4 ps at SS, spread 18.1 ps, misses (routed two-unit views) | `runs/top-cts-5.rst` |
+| top tree, clock pin to partition pins | 250 ps, within 15 ps | 240.2 to 244.9 ps at SS, spread 4.7 ps (16.8 ps at FF), placement estimate on the routed two-unit views | `runs/top-cts-6.rst` |
 | top static IR drop at SS, fed every 50 um on M9 | 2% share | 1.17% on VDD, 1.21% on VSS at the grid stage (own analysis; sign-off not run on it) | `runs/top-ir-1.rst` |
 | top sign-off | SIGNOFF PASS | last run on route 4 (three units): OPEN, setup -2.42 ns | `runs/top-signoff-3.rst` |
 | flat timing, insertion 570 ps, skew 85 ps | pass | not run on two-unit partitions; route 4: fails, 568.8 to 794.3 ps, skew 225.4 ps | `runs/top-signoff-3.rst` |
