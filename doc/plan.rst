@@ -435,91 +435,345 @@ Floorplan
 Top
 ~~~
 
-The die is 490 um wide and 350 um high (1.4:1). The stack from south to north
-is a 12 um margin for the tap input buffers, the south row of partitions
-(151 um), a 12 um channel, the north row (151 um) and a 24 um strip for the top
-logic: 12 + 151 + 12 + 151 + 24 = 350 um. The four columns of 110 um with
-12 um channels between them and margins at the die edges give
-4 * 110 + 3 * 12 = 476 um, which leaves 7 um at the east and west edges.
+The die is 597.696 um wide and 459.240 um high (274,486 um2, aspect ratio
+1.301), within the limits of 300,000 um2 and an aspect ratio of 1.3 to 1.5.
 Partitions 0 to 3 form the south row from west to east and 4 to 7 the north
-row, all in R0.
+row, all in R0. The die holds the regions below, and every channel is at
+the 12 um limit:
 
-The frozen partition outline of 142.992 x 196.560 um gives a die of
-621.984 um by 465.120 um: 7.008 + 4 * 142.992 + 3 * 12 + 7.008 wide and
-12 + 196.560 + 12 + 196.560 + 48 high. The north strip is 48 um and not
-24 um, because the top synthesizes to about 36,000 cells (6,500 um2 placed).
-In a 24 um strip they filled the whole width at the placement density of 0.45,
-and the solver's register file spilled into the channel between columns 1
-and 2, with paths 250 ps too long.
+===============  ==========  ====================================================
+Region           Size (um)   Contents
+===============  ==========  ====================================================
+south margin     12          tap input buffers
+south row        181.440     u_part0 to u_part3
+middle channel   12          observation repeaters, south-row clock buffers
+north row        181.440     u_part4 to u_part7
+north strip      72.360      interface registers, merge trees, solver, scheduler,
+                             register port (134 rows)
+west margin      25.920      observation registers (540 M5 pitches)
+column channels  12          grid only, no planned net
+east margin      7.008       taps and grid only (146 M5 pitches)
+===============  ==========  ====================================================
 
-=====================================  ======  =============================
+The die follows from the frozen partition outline of 132.192 x 181.440 um::
+
+    width  = 25.920 + 4 * 132.192 + 3 * 12 + 7.008 = 597.696 um
+    height = 12 + 181.440 + 12 + 181.440 + 72.360   = 459.240 um
+
+Partition k therefore stands at x = 25.920 + (k mod 4) * (132.192 + 12) um,
+and at y = 12 um in the south row or y = 12 + 181.440 + 12 = 205.440 um in
+the north row. The margins and the partition width are whole multiples of the
+M5 pitch (0.048 um), so that the partitions' pins stay on the top's tracks.
+
+Every region is sized from the nets that must cross its cut lines. Each cut
+line must carry at most 70% of the tracks that its layers keep after the
+power grid (``flow/scripts/crossings.tcl``), and the floorplan stage stops
+on a cut above that share. The north strip is the region that binds. Its
+middle, at column channel 2, is crossed by the solver's and the register
+file's own nets and by the merge trees. A placed top carried 797 nets across
+that cut (``runs/top-place-8.rst``), and M4 and M6 keep about 17.2 tracks
+for each micrometre of strip there, because the strip's M2 serves the
+cells' pins. At 70%, 797 nets need 797 / 0.7 / 17.2 = 66.2 um. The strip
+is 134 rows, 72.360 um, which gives 1,238 tracks at that cut, 64% of them
+used by 797 nets.
+
+The width is set by the aspect ratio. An aspect ratio of 1.3 needs
+1.3 * 459.240 = 597.012 um of width. The columns, the column channels and
+the east margin take 4 * 132.192 + 3 * 12 + 7.008 = 571.776 um, so the west
+margin must be at least 597.012 - 571.776 = 25.236 um. It is 25.920 um,
+which gives the observation registers and their hold buffers a band of
+their own at the die edge, about 18 um from the partitions' west edges, so
+that their wires do not crowd the partitions' edge.
+
+=====================================  ======  =====================================================
 Pins                                   Edge    Placement
-=====================================  ======  =============================
-ref_data, ref_valid                    south   each column's 512 bits under it
-obs_data, obs_valid                    west    registered beside the edge
-reg_*, fbrx_*, clocks, resets, scan    north   register port and scheduler beside them
-=====================================  ======  =============================
+=====================================  ======  =====================================================
+ref_data, ref_valid                    south   under each column's partition stream pins
+obs_data, obs_valid                    west    each row's 100 pins spread over 100 um on M4
+scan_in, scan_out of partition chains  north   over the scan pins of their column's partitions
+clk_core, rst_core_n, scan_en          north   middle 12 um of the edge, with the top's clk_core
+                                               chains
+reg_*, clk_reg, rst_reg_n              north   west of the middle, with the clk_reg chain
+fbrx_*                                 north   east of the middle
+=====================================  ======  =====================================================
 
-North-row partitions receive their 256 tap bits on M7 over the south-row
-partition below them. 512 pins under a 110 um column need a pitch of 0.215 um,
-which fits the M5 and M7 pitches with room. Observation data reaches each
-partition's south edge through the south margin or the middle channel, with
-repeaters there. The solver sits at the center of the north strip.
+Each column has 514 tap pins, two beside every ``ref_*`` pin of the
+partitions above: the south-row partition's bit 0.072 um west of the pin and
+the north-row partition's bit 0.072 um east of it, each on the next free M5
+track. Every tap thus runs straight up to its pin. The north-row
+partition's 257 taps cross the south-row partition on M7, where no
+repeater can stand, and with a scan link they take 15% of its M7 tracks
+(``runs/top-place-8.rst``). The south row's observation pins lie above the
+mouth of the south margin (y = 1 to 101 um), and the north row's around the
+middle channel (y = 145.44 to 245.44 um). Observation data reaches each
+partition's south edge through the south margin or the middle channel,
+with repeaters there. The solver sits at the center of the north strip.
 
 Partition
 ~~~~~~~~~
 
-The partition is 110 um by 151 um. Its eleven SRAMs stand in four columns with
-every pin row facing logic. The west column (MY, pins east) holds three
-reference macros and the results macro at its north end, beside the service
-pins. The east column (R0, pins west) holds three. A back-to-back pair on the
-center line, in the north part, holds the other four. The capture logic runs
-along the south edge beside the stream pins, and the MAC array and accumulators
-fill the band between the edge columns below the center pair. Stream 0 and the
-capture macros are placed nearest the MAC array.
+The partition is 132.192 um by 181.440 um (23,985 um2), fixed at RTL freeze.
+It is the planned 110 x 151 um grown at its aspect ratio until the scan
+netlist starts at 53% utilization. Starting utilization is the
+standard-cell area, logic and taps but no fill, over the core area less
+the macro area. The macro area is
 
-Starting utilization is the standard-cell area, logic and taps but no fill,
-over the core area less the macro area. It is 53%. The macro area is
-10 * 16.72 * 42.0 + 16.72 * 21.6 = 7,383 um2. At 110 by 151 um the free area is
-9,227 um2, which holds 4,890 um2 of cells, about 0.196 um2 a cell for 25,000
-cells. The outline is fixed at RTL freeze.
+    10 * 16.72 * 42.0 + 16.72 * 21.6 = 7,384 um2
 
-Partition pins: streams on the south edge, scheduler, solver, results, clock,
-reset and scan on the north edge.
+The outline must hold the scan netlist's cell area over 0.53 plus the macro
+area, which for the two-unit netlist is 23,909 um2
+(``runs/part-synth-mac2.rst``). Each side therefore grows by
+sqrt(23,909 / (110 * 151)) = 1.1998, to 131.974 x 181.164 um. The width is
+rounded up to a multiple of 0.432 um (306 steps) and the height to a
+multiple of 2.16 um (84 steps), which gives 132.192 x 181.440 um and a free
+area of 23,985 - 7,384 = 16,601 um2. Should a netlist need more, the
+floorplan stage grows both sides by the same factor and warns.
+
+The core stands two rows (0.54 um) inside the die at the south and north
+edges. The eleven SRAMs stand in four columns with every pin row facing
+logic:
+
+============  ========  ======  ===========================================  ==============
+Column        x (um)    Orient  Macros, south to north                       y (um)
+============  ========  ======  ===========================================  ==============
+west          0         MY      u_ref0_lo, u_ref1_lo, u_ref2_lo, u_results   0.54 to 149.76
+east          115.472   R0      u_ref0_hi, u_ref1_hi, u_ref2_hi              0.54 to 127.62
+center, west  49.376    R0      u_obs_lo, u_ref3_lo                          95.82 to 180.36
+center, east  66.096    MY      u_obs_hi, u_ref3_hi                          95.82 to 180.36
+============  ========  ======  ===========================================  ==============
+
+Macros in a column are stacked two rows apart, so the west column, the
+tallest, reaches 0.54 + 3 * (42.0 + 0.54) + 21.6 = 149.76 um. The center
+pair stands back to back on the center line (x = 66.096 um) and ends two
+rows below the core's north edge, at 181.44 - 2 * 0.54 = 180.36 um. The
+capture logic runs along the south edge beside the stream pins, and the MAC
+array and accumulators fill the band between the edge columns
+(x = 16.72 to 115.472 um) below the center pair. Stream 0 and the capture
+macros take the places that face that band.
+
+One pin plan serves both levels (``flow/scripts/pin_plan.tcl``). The
+partition places its pins in the listed order, spread evenly over the free
+M5 tracks of each span, and the top places its tap pins under them. A track
+is free when a pin on it stands one track pitch clear of every M5 strap,
+which leaves about 16.7 tracks a micrometre. Each span keeps 1 um from the
+macro columns:
+
+=====================  ==================  ====  ========  ==========================================
+Span                   x (um)              Pins  Tracks    Order, west to east
+=====================  ==================  ====  ========  ==========================================
+south                  17.720 to 114.472   282   1,611     obs_valid, obs_data[0:23], ref_valid,
+                                                           ref_data[0:255]
+north, west of center  17.720 to 48.376    101   513       scan_in and scan_out of chains 0 to 3,
+                                                           scan_en, rst_n, ctl_trig, ctl_branch,
+                                                           ctl_nbr, ctl_busy, ctl_done, res_rd,
+                                                           res_addr, res_rvalid, res_rdata
+north, center          65.096 to 67.096    1               clk_core
+north, east of center  83.816 to 114.472   133   510       sol_req, sol_gnt, sol_err, sol_wvalid,
+                                                           sol_rvalid, then sol_wdata[i] and
+                                                           sol_rdata[i] side by side
+=====================  ==================  ====  ========  ==========================================
+
+The observation enters first on the south edge, because its wires arrive
+from the west margin. Each bit of the solver's write and read data stand
+side by side, because the top's merge stage and read bus for that bit sit
+over them.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top budgets count from the mean clock arrival. A partition input that
-comes from a top pin through buffers alone (``ref_*``) keeps the top's budget
-plus the top wire: the taps of a north-row partition travel about 180 um, about
-90 ps with repeaters on M7, so the partition takes 400 + 90 = 490 ps as input
-delay. Every other partition port is driven by or drives a top register, and
-gets 50% of the period on each side (470 ps), which covers the longest top wire
-(about 250 um, 120 ps) and the top register's clock-to-output.
+Both levels count their port budgets from the mean clock arrival at their
+registers, with a minimum delay of 0 on every port
+(``flow/sdc/dcs_part_func.sdc``):
+
+=======================================  =========  ==========  ===========================
+Ports                                    Direction  Max delay   Other end at the top
+=======================================  =========  ==========  ===========================
+ref_data, ref_valid                      input      490 ps      top pins, through buffers
+obs_data, obs_valid, rst_n               input      470 ps      top registers
+ctl_trig, ctl_branch, ctl_nbr            input      470 ps      top registers
+ctl_busy, ctl_done                       output     470 ps      top registers
+sol_gnt, sol_rdata, sol_rvalid, sol_err  input      470 ps      top registers
+sol_req, sol_wdata, sol_wvalid           output     470 ps      top registers
+res_rd, res_addr                         input      470 ps      top registers
+res_rdata, res_rvalid                    output     470 ps      top registers
+scan_en, scan_in                         input      470 ps      top pins
+scan_out                                 output     470 ps      top pins
+=======================================  =========  ==========  ===========================
+
+A partition input that comes from a top pin through buffers alone
+(``ref_*``) keeps the top's budget plus the top wire. The top gives its
+``ref_*`` pins 400 ps (``flow/sdc/dcs_top_func.sdc``). The taps of a
+north-row partition run through the south margin, on M7 over the south-row
+partition and across the middle channel, with repeaters only in the margin
+and the channel. Their wire is allowed 90 ps, so the partition takes
+400 + 90 = 490 ps as input delay. Every other partition port is driven by or
+drives a top register and gets half the period on each side,
+943 / 2 = 471.5 ps, rounded to 470 ps. That budget must cover the top
+register's clock-to-output and the top wire to the pin. The scan ports are
+given 470 ps as well, although they connect straight to top pins, because
+they carry data only in shift mode.
 
 Clock tree
 ----------
 
 Insertion from the top clock pin to every flop and SRAM clock pin is at most
-600 ps and skew at most 100 ps, both measured flat. The plan is 250 ps from the
-top pin to the partition clock pin (middle of its north edge) and 300 ps inside
-the partition. Only buffers and inverters of 4x and up and RVT or LVT clock
-gates are used. The SRAM clock pins hang on the register tree 25 to 40 ps later
-than the flops that drive their inputs. The fakeram needs 50 ps of hold on each
-input, and the cell list has no hold cell below 1x, so this skew saves one or
-two buffers on each of about 800 SRAM inputs a partition. Clock gates
-(``dcs_clock_gate``, wrapping an ICG cell) sit on the accumulator banks, the MAC
-array and the SRAM control, with their test enable on ``scan_en``. The top
-balances its own registers against the partitions' internal insertion.
+600 ps and skew at most 100 ps, both measured flat. Only buffers and
+inverters of 4x and up and RVT or LVT clock gates are used, all from the
+cell list's clock cells. The budget is split at the partition clock pin,
+which stands in the middle of the partition's north edge, and every figure
+is at SS:
+
+===============================================  =======================================
+Segment                                          Budget
+===============================================  =======================================
+top clock pin to each partition clock pin        250 ps, the eight pins within 15 ps
+partition clock pin to every flop and SRAM pin   320 ps, flops within 50 ps
+SRAM clock pin against its input flops           0 to 20 ps earlier
+===============================================  =======================================
+
+Insertion is then at most 250 + 320 = 570 ps, 30 ps inside the limit, and
+skew at most 15 + 50 + 20 = 85 ps, 15 ps inside it. The top's registers are
+balanced to the partitions' mean flop insertion, so they fall within the
+same range, and only the observation registers are clocked a bounded
+offset earlier (see below). Clock gates (``dcs_clock_gate``, wrapping an
+ICG cell) sit on the accumulator banks, the MAC array and the SRAM control,
+with their test enable on ``scan_en``.
+
+Partition tree
+~~~~~~~~~~~~~~
+
+The partition's trunk, clock gates and matched buffers are placed by
+``flow/scripts/part_trunk.tcl``, and the tree builder makes only the leaf
+level:
+
+* A ``BUFx24`` root stands beside the clock pin, clear of the center pair.
+  It drives one wire down and across to the trunk's end, in the MAC band at
+  the middle of the spread of branch heads, with a repeater every 110 um at
+  most.
+* The trunk's last buffer drives a few end buffers, each halfway to up to
+  three taps. A tap stands at the centroid of about ten branch heads.
+* Each clock gate is moved to the centroid of its registers and sized to
+  ``ICGx4_ASAP7_75t_L``. A gate of more than 90 registers drives a
+  ``BUFx12f`` beside it for each group of at most 90.
+* The ungated registers form groups of about 60, at most 90, each behind a
+  buffer at its centroid whose delay matches the gates' within 2 ps at SS.
+  Gated and ungated registers then sit at the same depth below the trunk.
+* A head whose registers lie more than 30 ps deeper than the median head's
+  is fed from the end buffer, one stage earlier.
+* The builder builds the nets below the gates, split and matched buffers.
+  Delay buffers (``BUFx4``) then go ahead of each branch head until its
+  registers' mean comes within half a step of the latest branch at SS and
+  FF.
+
+The trunk nets carry a non-default rule of single width and double spacing
+on M5 and M6. A double-width wire meets the default via's enclosure in an L
+and breaks the RECTONLY rule of M2 to M7.
+
+The SRAM clock pins are taken off the clock before the tree is built and
+hung on the register tree afterwards. Each SRAM gets a driver of its own at
+its clock pin, fed from the nearest tap, and delay buffers go ahead of that
+driver until the SRAM is clocked 0 to 20 ps before the flops that drive its
+inputs. The driver is sized last, for the offset nearest 10 ps. The fakeram
+needs 50 ps of hold on each input, and the cell list has no hold cell below
+1x, so the earlier clock saves one or two buffers on each of about 800 SRAM
+inputs a partition. Setup into the SRAMs has room for it. You can find the
+tree's figures in ``runs/part-cts-2.rst``.
+
+Top tree
+~~~~~~~~
+
+The top's tree is an H-tree to the eight partition clock pins
+(``flow/scripts/top_trunk.tcl``). The two clock pins of a column stand at
+one x, because all partitions are placed in R0.
+
+* Two ``BUFx24`` roots stand under the clock pin, one for each half of the
+  die.
+* Each root drives a node midway between its two columns in the north
+  strip, where one ``BUFx24`` for each column drives that column's two
+  taps. Every buffer of the H-tree drives one branch, and every tap lies
+  the same length of strip from the clock pin.
+* The north tap stands in the strip over the column and drives a
+  ``BUFx16f`` beside the north partition's clock pin.
+* The south tap stands at the strip's foot, 2 um above the north
+  partition. It drives an M7 drop across the north partition to a
+  ``BUFx16f`` beside the south partition's clock pin in the middle channel.
+  The drop's delay grows with the square of its length, so the tap stands
+  low enough that the drop spans only the north partition and the middle
+  channel, 181.440 + 12 = 193.440 um.
+* Each north branch is matched to its column's drop at SS with delay
+  buffers, and all eight pins are then padded to the latest at each corner.
+
+The drop is mostly wire and takes about as long at FF as at SS, while a
+delay buffer scales with the corner, so the match holds at SS only. The
+H-tree and the drops carry the same non-default rule as the partition's
+trunk, on M4 to M7.
+
+The top's registers are clocked in groups: the observation registers, the
+west and east halves of the strip, the west and east halves below it, and
+each edge margin. Each group is fed through a buffer beside the nearest tap
+or drop end, and the builder makes its subtree. Delay buffers bring each
+group's mean to the mean arrival of the partition clock pins plus the
+partitions' mean flop insertion.
+
+The observation registers are clocked earlier than that mean, by an offset
+derived from their port budget and the derate. An ``obs_*`` input is
+launched at the mean register arrival derated early (0.95) and caught at
+its register derated late (1.05), with a minimum input delay of 0. At the
+mean insertion T_FF its hold therefore costs 2 * 0.05 * T_FF plus the 8 ps
+hold uncertainty, and an offset d recovers d * 1.05 of it:
+
+    d = (0.1 * T_FF + 8 ps) / 1.05
+
+The offset is set at SS, scaled by T_SS / T_FF. A port register must stay
+within 5% of the period (47.15 ps) of the mean, so the offset is at most
+47.15 ps less half the observation registers' own spread, and hold repair
+covers what remains at FF. The setup room of an ``obs_*`` input at SS,
+943 - 28 - 470 - 0.1 * T_SS - 0.95 * d ps, must stay positive, and the
+stage stops when it does not. The tree's figures are in
+``runs/top-cts-6.rst``.
 
 IR drop
 -------
 
-The 3% static IR limit at SS is split as 1% in the partition and 2% at the
-top, since their drops add, with 2 mW for each SRAM. The top is fed at points
-on its M9 straps every 50 um on each rail, which stands in for the chip's bump
-array.
+The static IR limit is 3% of the 0.63 V supply at SS (18.9 mV). It is split
+as 1% (6.3 mV) in the partition and 2% (12.6 mV) at the top, because their
+drops add, with 2 mW for each SRAM. The partition is analyzed fed on its M6
+pins, and the top is fed at one point of each rail on a 50 um array, each
+moved onto that rail's nearest M9 strap (``signoff/dcs_top.sources.toml``,
+written from the grid stage by ``make ir-sources``). The array stands in for
+the chip's bumps.
+
+========  ================================================  ================================================
+Layer     Partition                                         Top
+========  ================================================  ================================================
+M1, M2    rails, 0.018 um at 0.54 um                        the same
+M5        pairs of 0.12 um, 0.072 um apart, at 2.16 um      the same
+M6        pairs of 0.288 um, 0.096 um apart, at 4.32 um,    the same
+          the partition's supply pins
+M7        none                                              pairs of 0.544 um, 0.096 um apart, at 8.64 um
+                                                            in the channels and margins, and each
+                                                            partition's own pairs over it
+M8, M9    none                                              straps of 2.0 um, 1.0 um apart, at 6.0 um
+========  ================================================  ================================================
+
+The SRAMs' M4 supply pins are joined to the M5 straps that cross them, with
+a halo of one row above and below each macro. M8 and M9 carry no signals,
+so they are filled at the deck's widest strap and its spacing between wide
+straps. Each V6 crossing has 21 cuts at a pitch of 0.08 um, which keeps the
+cuts 48 nm apart against the 45 nm rule.
+
+The partition's M7 pairs put VDD over its center line and a pair just inside
+each edge, with the pairs between them no wider apart than the core's
+8.64 um. Static IR analysis draws a block's current at the center and both
+ends of each of its pin straps, so these pairs stand over those load points.
+The pitch is the distance from the center line to the edge pair, split into
+the fewest steps of 8.64 um or less and rounded to 4 nm:
+
+    (132.192 / 2 - 0.9) / ceil(65.196 / 8.64) = 65.196 / 8 = 8.1495, rounded to 8.148 um
+
+This gives 2 * 8 + 1 = 17 pairs. At least 70% of the M7 tracks over each
+partition must stay free for the 257 signals that cross it. The grid's
+figures are in ``runs/top-ir-1.rst``.
 
 Scan
 ----
