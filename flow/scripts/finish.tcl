@@ -44,7 +44,7 @@ if {[info exists ::env(DCS_REPORT_MODE)]} {
       if {[llength $ends] == 0} {
         utl::error FLW 71 "no $side path in $mode at $corner"
       }
-      set slack($side) [expr {1e12 * [[lindex $ends 0] slack]}]
+      set slack($side) [expr {1e12 * [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]}]
     }
     lappend lines [format "%s %s setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner $slack(max) $slack(min)]
   }
