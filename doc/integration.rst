@@ -150,43 +150,40 @@ clk_reg     8 ns      10 ns     register port, asynchronous to clk_core
 
 The specification limits the insertion from the ``clk_core`` pin to every
 flop and SRAM clock pin to 600 ps, and the skew to 100 ps, both measured
-flat at SS. The top's tree is an H-tree from the clock pin to a tap above
-each column, with a driver beside each partition's clock pin
-(``runs/top-cts-4.rst``), and each partition has its own designed tree from
+flat at SS. The top's tree is an H-tree from the clock pin to two taps
+above each column, with a driver beside each partition's clock pin
+(``runs/top-cts-6.rst``), and each partition has its own designed tree from
 that pin (``runs/part-cts-2.rst``). Treat ``clk_reg`` as asynchronous to
 ``clk_core``. The block crosses between them through its own synchronizers.
 
-The tree stages report these arrivals on placement parasitics. The top's
-figures were taken on the two-unit floorplan with the three-unit
-partition's views, since the two-unit partition's routed views came later.
-No routed top with two-unit partitions has been timed yet.
+The tree stages report these arrivals on placement parasitics:
 
 =============================================  =====================  ========================
-Segment                                        Late arrival at SS     Run
+Segment                                        Arrival at SS          Run
 =============================================  =====================  ========================
-top clock pin to each partition clock pin      225.5 to 236.3 ps      ``runs/top-cts-4.rst``
+top clock pin to each partition clock pin      240.2 to 244.9 ps      ``runs/top-cts-6.rst``
+                                               (256.9 to 262.6 late)
 partition clock pin to its flops               313.5 to 346.7 ps      ``runs/part-cts-2.rst``
 partition clock pin to its SRAM clock pins     313.4 to 342.2 ps      ``runs/part-cts-2.rst``
 =============================================  =====================  ========================
 
-The last flat figures are from ``make flat-timing`` on route 4, with the
-three-unit partitions, which links both netlists with every instance's
-SPEF, and they miss both limits.
+``make flat-timing`` links both netlists with every instance's SPEF. On
+route 5, the routed top without its ECO (``runs/top-route-5.rst``), it
+reads:
 
 =========================================  =================  ===========================
-Figure (three units)                       Value              Run
+Figure (route 5, flat)                     Value              Run
 =========================================  =================  ===========================
-partition pin to its sinks, SS (estimate)  221 to 388 ps      ``runs/part-signoff-5.rst``
-top registers, SS, late (tree stage)       595 to 730 ps      ``runs/top-cts-3.rst``
-flat clk_core insertion, SS (estimate)     568.8 to 794.3 ps  ``runs/top-signoff-3.rst``
-flat clk_core skew, SS (estimate)          225.4 ps           ``runs/top-signoff-3.rst``
-flat clk_core insertion, FF (estimate)     368.5 to 559.2 ps  ``runs/top-signoff-3.rst``
-flat clk_core skew, FF (estimate)          190.7 ps           ``runs/top-signoff-3.rst``
+clk_core insertion, SS                     520.9 to 573.5 ps  ``runs/top-route-5.rst``
+clk_core skew, SS                          52.6 ps            ``runs/top-route-5.rst``
+clk_core insertion, FF                     342.3 to 396.5 ps  ``runs/top-route-5.rst``
+clk_core skew, FF                          54.2 ps            ``runs/top-route-5.rst``
+clk_reg insertion, SS                      91.9 to 105.9 ps   ``runs/top-route-5.rst``
 =========================================  =================  ===========================
 
-The latest sink is an SRAM clock pin of ``u_part0``. Figures marked as
-estimates rest on the SRAMs' timing views, which the kit gives at the
-typical corner only, derated by 10% each way in the partition's SDC.
+Paths through the SRAMs rest on their timing views, which the kit gives
+at the typical corner only, derated by 10% each way in the partition's
+SDC, so their figures are estimates.
 
 Port budgets
 ------------

@@ -10,55 +10,54 @@ behavior `doc/interface.rst`.
 
 ![Routed top](runs/dcs_top_route.png)
 
-The picture is the last routed top, route 4 of `runs/top-route-4.rst` with
-the three-unit partitions, drawn from its GDS (`make top-route-image`): the
-top's own wires on M2 (blue), M3 (green), M4 (orange), M5 (violet), M6
-(cyan) and M7 (red, with the M7 straps), the eight partitions as outlines.
-The routed two-unit partition is in `runs/dcs_part_route.png`
-(`runs/part-route-4.rst`), and the top placed on the new floorplan in
-`runs/dcs_top_place.png` (placement D of `runs/top-place-8.rst`).
+The picture is route 5 of `runs/top-route-5.rst`, the top routed on the
+two-unit partitions, drawn from its GDS at commit 1df3466
+(`flow/scripts/gds_image.py`): the top's own wires on M2 (blue), M3
+(green), M4 (orange), M5 (violet), M6 (cyan) and M7 (red, with the M7
+straps), the eight partitions as outlines. The north-row partitions'
+reference taps cross the south row on M7. The routed partition is in
+`runs/dcs_part_route.png` (`runs/part-route-4.rst`).
 
 ## Status
 
-The design is not signed off. This round set `MAC_UNITS` to 2, rebuilt the
-partition from synthesis and gave the top its new RTL, floorplan, grid and
-clock tree, but the top has not yet been placed and routed on the rebuilt
-partition.
+The design is not signed off. The partition is: its sign-off reads
+SIGNOFF PASS dcs_part with 29 checks passed (`runs/part-signoff-7.rst`).
+The top is routed clean on it but misses setup, hold and slew, and its
+ECO did not route clean.
 
 The partition was synthesized at two units (68,298 cells), placed in its
 frozen 132.192 x 181.440 um outline with its pins in one planned order,
-given a designed clock tree (2,317 hold buffers against 5,892 from the tree
-builder) and routed with no violation. Its ECO left -1.5 ps on one path,
-which a new stage mended by swapping one buffer to its SLVT twin, so it
-ends at +11.0 ps at SS and +9.1 ps of hold at FF (`runs/part-route-4.rst`).
-Its sign-off with `--record` wrote `runs/signoff.csv`
-(`runs/part-signoff-6.rst`), and the next run, with no pending row for the
-partition, reads SIGNOFF PASS dcs_part with 29 checks passed
-(`runs/part-signoff-7.rst`).
+given a designed clock tree and routed with no violation. It ends at
++11.0 ps at SS and +9.1 ps of hold at FF (`runs/part-route-4.rst`).
 
-The top's RTL now merges the partitions' solver and results words through
-2:1 trees along the north strip and keeps every register's name through
-synthesis (`runs/top-rtl-buses.rst`). Its floorplan is sized from a count
-of the nets that cross each region against the tracks that the grid leaves
-(`flow/scripts/crossings.tcl`, `runs/top-floorplan-5.rst`,
-`runs/top-place-8.rst`): 597.696 x 459.240 um (274,486 um2, aspect 1.301)
-with a 72.36 um north strip and a 25.92 um west margin, placed on the
-partition's placement-stage abstract with no global-route overflow. The
-grid above M6 is denser (M8 and M9 straps of 2 um at 6 um, 21 cuts at each
-M6 to M7 crossing, M7 pairs over each partition), which takes the drop of
-route 4's grid from 29.3 to 7.4 mV in the project's own analysis
-(`runs/top-ir-1.rst`). The clock tree is an H-tree to a tap above each
-column (`runs/top-cts-4.rst`), and a new stage repairs the routed top
-(`flow/scripts/top_eco.tcl`, `runs/top-eco-1.rst`). On the routed
-partition's views the top places at -83.2 ps with no global-route overflow,
-and its tree brings the partition pins to 258.3 to 276.4 ps at SS (250 ps
-budget, spread 18.1 ps against 15) and the top registers to 543.3 to
-585.9 ps, inside the partitions' flat range of 507.9 to 578.7 ps
-(`runs/top-cts-5.rst`). The top has not been routed on it.
+The top merges the partitions' solver and results words through 2:1 trees
+along the north strip and keeps every register's name through synthesis
+(`runs/top-rtl-buses.rst`); the rtl check now passes at the top. Its
+floorplan is sized from a count of the nets that cross each region
+(`runs/top-floorplan-5.rst`, `runs/top-place-8.rst`): 597.696 x 459.240 um
+with a 72.36 um north strip and a 25.92 um west margin. Its H-tree gives
+every buffer one branch and brings the eight partition pins to 240.2 to
+244.9 ps at SS (`runs/top-cts-6.rst`). Route 5 on it had no global-route
+overflow and 0 router violations after five passes
+(`runs/top-route-5.rst`), where route 4 had ended with 65. Flat timing of
+route 5 puts clk_core's insertion at 520.9 to 573.5 ps with 52.6 ps of
+skew at SS, against 568.8 to 794.3 ps and 225.4 ps on route 4.
 
-The last top sign-off is still sign-off 3 on route 4, with three-unit
-partitions (`runs/top-signoff-3.rst`); its misses stay in `signoff/pending`
-until the top is routed again.
+What keeps the top open, from sign-off run 4 (partial: `--only`, without
+the function checks and drc) and flat timing on route 5 without its ECO:
+
+- Setup at SS, -86.0 ps on the views and -264.3 ps flat: six north-row
+  reference taps of `u_part5` crossing `u_part1` near the column's center
+  line carry 62 to 67 fF of M7 and about 1.1 ns of slew, with no room for a
+  repeater over the partition. Scan ports timed in functional mode follow
+  (-41.9 ps).
+- Hold at FF, -4.5 ps on the views and -16.0 ps flat: the flat misses are
+  early partition solver-word flops into the top's `sol_wdata_q`, which
+  the views read as met.
+- 37 pins over the slew limit at SS.
+- The ECO stage repaired hold and slew on the estimate, but its
+  incremental detailed route stalled at 2,433 violations
+  (`runs/top-eco-2.rst`).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -80,19 +79,22 @@ until the top is routed again.
 | top placed WNS at SS | -47 ps or better | -306.3 ps with ideal clocks (scan inputs), misses | `runs/top-place-8.rst` |
 | top tree, clock pin to partition pins | 250 ps, within 15 ps | 240.2 to 244.9 ps at SS, spread 4.7 ps (16.8 ps at FF), placement estimate on the routed two-unit views | `runs/top-cts-6.rst` |
 | top static IR drop at SS, fed every 50 um on M9 | 2% share | 1.17% on VDD, 1.21% on VSS at the grid stage (own analysis; sign-off not run on it) | `runs/top-ir-1.rst` |
-| top sign-off | SIGNOFF PASS | last run on route 4 (three units): OPEN, setup -2.42 ns | `runs/top-signoff-3.rst` |
-| flat timing, insertion 570 ps, skew 85 ps | pass | not run on two-unit partitions; route 4: fails, 568.8 to 794.3 ps, skew 225.4 ps | `runs/top-signoff-3.rst` |
+| top route | 0 overflow, 0 violations | 0 and 0 (route 5); the ECO's incremental route left 2,433 | `runs/top-route-5.rst`, `runs/top-eco-2.rst` |
+| top setup / hold, routed | 0 ps | -86.0 ps at SS / -4.5 ps at FF, 37 slew pins (route 5, no ECO), misses | `runs/top-route-5.rst` |
+| top sign-off | SIGNOFF PASS | run 4 on route 5, partial (no function checks, no drc): OPEN on slack and electrical, failed on the stale rtl and lvs rows | `runs/top-route-5.rst` |
+| flat timing, insertion 570 ps, skew 85 ps | pass | route 5: insertion 520.9 to 573.5 ps, skew 52.6 ps at SS; setup -264.3 ps, hold -16.0 ps; fails | `runs/top-route-5.rst` |
 | partition views against flat timing | 5 ps | route 4, u_part4: +1,066.6 ps at the taps, outputs -13 to -89 ps setup and +15 to +45 ps hold; fails | `runs/views-accuracy-1.rst` |
 | scan shift through every chain | pass | partition: 4 chains shift their length (route 4's final netlist); top: not run at two units | `make check-scan-part` |
-| SLVT share and cell list, final netlists | 28% at most, listed cells | partition pass, SLVT 1.5% (1,102 of 73,921); top not run at two units | `make check-cells` |
+| SLVT share and cell list, final netlists | 28% at most, listed cells | partition pass, SLVT 1.5% (1,102 of 73,921); top pass, no SLVT (route 5) | `make check-cells` |
 | no control output unknown after reset | pass | pass at both levels (CI) | `scripts/check_reset_x.sh` |
 
-Open: the top on the rebuilt partition (tree, route, ECO and sign-off), its
-scan inputs' functional budget and the scheduler's wires to the south row
-(`runs/top-place-8.rst`), the north-row taps left out of placement repair,
-flat insertion and skew, the partition's insertion (26.7 ps over its
-320 ps) and five SRAMs clocked after their input flops, the views' accuracy
-against flat timing, and release 1.0.
+Open: the top's ECO with a route that ends clean, the six long reference
+taps of `u_part5` (a pin or strap change at the column's center line), the
+scan ports' functional budget, hold between early partition flops and the
+top's registers flat, the top's drc, IR, function checks and a full
+sign-off run, the top's scan shift check, the partition's insertion (26.7 ps
+over its 320 ps) and five SRAMs clocked after their input flops, the views'
+accuracy against flat timing, and release 1.0.
 
 ## Known weaknesses
 
@@ -116,8 +118,16 @@ against flat timing, and release 1.0.
   holds the late table, derated again at the top, and the setup and hold
   arcs have no slew table (`runs/views-accuracy-1.rst`). The top's
   boundary must be judged flat until they agree.
-- The top ECO stage has not finished a run: on route 4 its detailed route
-  ran out of memory after a DRT-1231 retry (`runs/top-eco-1.rst`).
+- The top ECO stage has not finished a clean run: on route 4 its detailed
+  route ran out of memory after a DRT-1231 retry (`runs/top-eco-1.rst`),
+  and on route 5 its incremental detailed route stalled at 2,433
+  violations (`runs/top-eco-2.rst`). The signed figures of the top are
+  therefore route 5's without an ECO, finished by hand.
+- The partition's timing views carry no input slew limit and no slew table
+  on their setup and hold arcs, so the top's sign-off reads the long
+  reference taps at -86.0 ps where flat timing reads -264.3 ps, and the
+  views pass hold paths that miss by up to 16.0 ps flat
+  (`runs/top-route-5.rst`).
 - The rtl check pairs 80 partition registers that synthesis merged or
   dropped (`[[retimed]]` in `signoff/dcs_part.toml`) only over its random
   runs, not by proof.
