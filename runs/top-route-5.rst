@@ -91,3 +91,69 @@ Other checks
 
 ``make THREADS=8 check-cells``: the top's final netlist has 33,762 RVT
 and 14,327 LVT cells and no SLVT, every cell on the list (PASS).
+
+``make THREADS=8 check-scan-top`` on route 5's final netlist with the
+partition's::
+
+   check_scan: dcs_top, 35 chains shift their length
+   check_scan: PASS
+
+Sign-off run 4
+--------------
+
+``signoff run signoff/dcs_top.toml -j 8 --only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals``
+at commit 1df3466's database (route 5, no ECO). The function checks
+(bench, coverage, mutants, gatesim) and drc were left out for time; CI
+runs the benches, coverage and mutants of both levels. The run is
+therefore no sign-off. It took 99 minutes.
+
+===========  ========================================================
+Check        Result on route 5
+===========  ========================================================
+lock, size   PASS
+structure    PASS (16 listed unread inputs)
+equiv        PASS (scan_en = 0, scan outputs not compared)
+rtl          every item passed; failed only on its stale pending row,
+             removed: the 27 unnamed flops of route 4 are gone
+crossings    PASS
+placement    PASS
+grid         PASS
+macros       PASS
+lvs          every item passed; failed only on its stale pending row,
+             removed: route 4's short is gone
+parasitics   PASS
+corners      PASS
+slack        OPEN: setup -86.0 ps at SS (63 endpoints), -9.6 ps at TT
+             (3); hold -4.5 ps at FF (4, ``u_solver.rf`` scan links)
+electrical   OPEN: 37 slew pins at SS, 18 at TT, 14 at FF (worst
+             ``place21062/A`` 0.70 ns)
+clocks       every item passed; failed only on its stale pending row,
+             removed: route 4's 97 clock-slew misses are gone
+sdc          PASS
+constrained  PASS
+exceptions   PASS
+power        PASS
+ir           every item passed; failed only on its stale pending row,
+             removed: 1.01% on VDD (6.37 mV) and 1.03% on VSS
+             (6.49 mV) against the 2% share, with the 108 feed points
+routing      every item passed; failed only on its stale pending row,
+             removed (nets with a non-default rule were held to the
+             LEF's spacing, the tool notes)
+levels       every item passed; failed only on its stale pending row,
+             removed: the partition's own run is on this GDS and RTL
+goals        die area 274,490 um2 passes; bench_branch_cycles errors,
+             because the bench was left out of this run (CI measures it)
+===========  ========================================================
+
+The run's last lines::
+
+   figures: synth_cells=35823 die_area_um2=2.7449e+05 core_area_um2=2.7369e+05 cell_area_um2=6060.1 wire_length_um=8.787e+05 power_mw=617.3 period_ns=0.943 setup_slack_ns=-0.086018 hold_slack_ns=-0.004541 timed_endpoints=22232 exceptions=14 excepted_endpoints=916 max_delays_ns=0.943
+   SIGNOFF FAIL dcs_top (not signed off): 14 passed; failed: rtl, routing, ir, lvs, clocks, levels, goals; open: slack, electrical; not run: design, bench, coverage, mutants, gatesim, frozen, antenna, drc, rebuilt, faults, record
+
+Every failure but goals is a pending row that this run made stale, so
+with those rows removed the judged checks leave slack and electrical
+open. The drc, the function checks and a run with ``--record`` remain.
+
+The IR figure is the first sign-off reading of the new grid
+(``runs/top-ir-1.rst`` estimated 1.17% and 1.21%); route 4's grid read
+4.64%.

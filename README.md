@@ -43,8 +43,10 @@ overflow and 0 router violations after five passes
 route 5 puts clk_core's insertion at 520.9 to 573.5 ps with 52.6 ps of
 skew at SS, against 568.8 to 794.3 ps and 225.4 ps on route 4.
 
-What keeps the top open, from sign-off run 4 (partial: `--only`, without
-the function checks and drc) and flat timing on route 5 without its ECO:
+Sign-off run 4 on route 5 (partial: `--only`, without the function checks
+and drc) passes rtl, lvs, clocks, IR (1.01% against 2%), routing and
+levels, which failed on route 4. What keeps the top open, from that run
+and flat timing on route 5 without its ECO:
 
 - Setup at SS, -86.0 ps on the views and -264.3 ps flat: six north-row
   reference taps of `u_part5` crossing `u_part1` near the column's center
@@ -78,21 +80,21 @@ the function checks and drc) and flat timing on route 5 without its ECO:
 | top placement, global-route overflow | 0 | 0 (placement-stage abstract) | `runs/top-place-8.rst` |
 | top placed WNS at SS | -47 ps or better | -306.3 ps with ideal clocks (scan inputs), misses | `runs/top-place-8.rst` |
 | top tree, clock pin to partition pins | 250 ps, within 15 ps | 240.2 to 244.9 ps at SS, spread 4.7 ps (16.8 ps at FF), placement estimate on the routed two-unit views | `runs/top-cts-6.rst` |
-| top static IR drop at SS, fed every 50 um on M9 | 2% share | 1.17% on VDD, 1.21% on VSS at the grid stage (own analysis; sign-off not run on it) | `runs/top-ir-1.rst` |
+| top static IR drop at SS, fed every 50 um on M9 | 2% share | 1.01% on VDD, 1.03% on VSS (sign-off run 4 on route 5) | `runs/top-route-5.rst` |
 | top route | 0 overflow, 0 violations | 0 and 0 (route 5); the ECO's incremental route left 2,433 | `runs/top-route-5.rst`, `runs/top-eco-2.rst` |
 | top setup / hold, routed | 0 ps | -86.0 ps at SS / -4.5 ps at FF, 37 slew pins (route 5, no ECO), misses | `runs/top-route-5.rst` |
-| top sign-off | SIGNOFF PASS | run 4 on route 5, partial (no function checks, no drc): OPEN on slack and electrical, failed on the stale rtl and lvs rows | `runs/top-route-5.rst` |
+| top sign-off | SIGNOFF PASS | run 4 on route 5, partial (no function checks, no drc): OPEN on slack and electrical; rtl, lvs, clocks, ir, routing and levels pass, their stale pending rows removed; power 617.3 mW at SS | `runs/top-route-5.rst` |
 | flat timing, insertion 570 ps, skew 85 ps | pass | route 5: insertion 520.9 to 573.5 ps, skew 52.6 ps at SS; setup -264.3 ps, hold -16.0 ps; fails | `runs/top-route-5.rst` |
 | partition views against flat timing | 5 ps | route 4, u_part4: +1,066.6 ps at the taps, outputs -13 to -89 ps setup and +15 to +45 ps hold; fails | `runs/views-accuracy-1.rst` |
-| scan shift through every chain | pass | partition: 4 chains shift their length (route 4's final netlist); top: not run at two units | `make check-scan-part` |
+| scan shift through every chain | pass | partition: 4 chains shift their length (route 4's final netlist); top: 35 chains shift their length (route 5) | `make check-scan-part`, `make check-scan-top` |
 | SLVT share and cell list, final netlists | 28% at most, listed cells | partition pass, SLVT 1.5% (1,102 of 73,921); top pass, no SLVT (route 5) | `make check-cells` |
 | no control output unknown after reset | pass | pass at both levels (CI) | `scripts/check_reset_x.sh` |
 
 Open: the top's ECO with a route that ends clean, the six long reference
 taps of `u_part5` (a pin or strap change at the column's center line), the
 scan ports' functional budget, hold between early partition flops and the
-top's registers flat, the top's drc, IR, function checks and a full
-sign-off run, the top's scan shift check, the partition's insertion (26.7 ps
+top's registers flat, the top's drc, function checks and a full
+sign-off run, the partition's insertion (26.7 ps
 over its 320 ps) and five SRAMs clocked after their input flops, the views'
 accuracy against flat timing, and release 1.0.
 
