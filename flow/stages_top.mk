@@ -17,16 +17,16 @@ $(eval $(call stage_rule,dcs_top,route,top_route,$(TOP_DIR)/5_1_grt.odb,5_route.
 # violation remains.
 $(eval $(call stage_rule,dcs_top,eco,top_eco,$(TOP_DIR)/5_route.odb,5_1_eco.odb,$(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS) $(PART_VIEWS)/dcs_part_typical.lib $(SCRIPTS)/top_margins.tcl))
 
-# The last setup misses are mended as in the partition, by swapping cells
-# on their paths to their SLVT twins, so that no wire changes; the final
+# The last setup, slew and hold misses are mended by swapping cells to a
+# twin of another threshold, which changes no wire (top_vt.tcl); the final
 # stage reads this database.
 $(TOP_DIR)/.vt.stamp: FORCE | $(TOP_DIR)/5_1_eco.odb
-	@$(call stamp,$@,$(TOP_DIR)/5_1_eco.odb $(TOP_DIR)/5_1_eco.spef $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/common.tcl $(TOP_SDC) $(TOP_VIEWS),$(THREADS))
+	@$(call stamp,$@,$(TOP_DIR)/5_1_eco.odb $(TOP_DIR)/5_1_eco.spef $(SCRIPTS)/top_vt.tcl $(SCRIPTS)/common.tcl $(TOP_SDC) $(TOP_VIEWS),$(THREADS))
 
 $(TOP_DIR)/5_2_vt.odb: $(TOP_DIR)/.vt.stamp
 	@echo "== dcs_top: vt"
 	cd $(DCS_ROOT) && DCS_LEVEL=dcs_top DCS_IN=$(TOP_DIR)/5_1_eco.odb DCS_SPEF=$(TOP_DIR)/5_1_eco.spef \
-		DCS_OUT=$@ $(OPENROAD) $(SCRIPTS)/vt_swap.tcl 2>&1 | tee $(TOP_DIR)/5_2_vt.log
+		DCS_OUT=$@ $(OPENROAD) $(SCRIPTS)/top_vt.tcl 2>&1 | tee $(TOP_DIR)/5_2_vt.log
 
 top-vt: $(TOP_DIR)/5_2_vt.odb
 .PHONY: top-vt
