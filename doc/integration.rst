@@ -212,6 +212,13 @@ Ports                                                 Dir  func (max)  Clock, dr
 ``reg_ack``, ``reg_rdata``, ``scan_out[34]``          out  3.6 ns      clk_reg, 5 fF load
 ====================================================  ===  ==========  ======================
 
+The functional mode times no path to ``scan_out``: the outputs carry data
+only in shift mode (``doc/interface.rst``, "Test ports"), and
+``flow/sdc/dcs_top_func_scan.sdc`` holds that false path, read after
+``dcs_top_func.sdc``. Their output delays above stay in the SDC as budgets.
+The block's own flow stages read ``dcs_top_func.sdc`` alone and still
+repair those paths.
+
 Every input has a BUFx4 driver and every output a 5 fF load. Clock
 uncertainty is 28 ps for setup and 8 ps for hold, with a 5% early and late
 derate on cells and nets. In shift mode every port is budgeted 5 ns of the

@@ -37,6 +37,16 @@ A strobe is high for one cycle with its sample. Two strobes of one stream are
 at least two cycles apart. ``ref_data`` of a receiver is read only in cycles in
 which its ``ref_valid`` is high, and the same holds for the observation.
 
+Test ports
+~~~~~~~~~~
+
+``scan_in`` and ``scan_out`` carry data only in shift mode, with ``scan_en``
+at 1, at up to 100 MHz. In functional mode ``scan_en`` is 0: no ``scan_in``
+value reaches a register, and ``scan_out`` has no defined value (the RTL
+drives it low; the stitched netlist shows the last flop of each chain).
+Sample ``scan_out`` only in shift mode. Functional mode times no path to
+``scan_out`` (``flow/sdc/dcs_top_func_scan.sdc``).
+
 Partition ports
 ---------------
 

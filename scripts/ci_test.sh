@@ -177,7 +177,8 @@ late_clock=tests/cases/flat_late_clock
 run_test flat_timing_late_clock expect_failure "clk_core insertion 769.2 ps" env DCS_FLAT_DIR=build/ci/checks/flat_late_clock \
   DCS_TOP_NETLIST=${late_clock}/dcs_top.v DCS_PART_NETLIST=${late_clock}/dcs_part.v \
   DCS_TOP_SPEF_SS=${late_clock}/dcs_top.spef DCS_PART_SPEF_SS=${late_clock}/dcs_part.spef \
-  DCS_TOP_SDC=${late_clock}/dcs_top.sdc DCS_PART_SDC=${late_clock}/dcs_part.sdc \
+  DCS_TOP_SDC=${late_clock}/dcs_top.sdc DCS_TOP_SCAN_SDC=${late_clock}/dcs_top_scan.sdc \
+  DCS_PART_SDC=${late_clock}/dcs_part.sdc \
   sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
 
 run_test floorplan_wide_channel expect_failure "channel of 16.000 um between columns" env DCS_ROOT="$PWD" \

@@ -67,6 +67,11 @@ if {$level eq "top"} {
   set top_netlist [input_file DCS_TOP_NETLIST build/dcs_top/6_final.v]
   set top_spef [input_file DCS_TOP_SPEF_$corner build/dcs_top/6_final_$corner.spef]
   set top_sdc [input_file DCS_TOP_SDC flow/sdc/dcs_top_$mode.sdc]
+  # Functional mode times no path to the scan outputs, as in sign-off.
+  set top_extra_sdc {}
+  if {$mode eq "func"} {
+    set top_extra_sdc [input_file DCS_TOP_SCAN_SDC flow/sdc/dcs_top_func_scan.sdc]
+  }
 }
 
 # kit and SRAM views of the corner
@@ -204,6 +209,9 @@ set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
 if {$level eq "top"} {
   read_constraints $top_sdc
+  foreach sdc $top_extra_sdc {
+    read_constraints $sdc
+  }
 
   # Only the partition's SRAM derates apply inside a flat top. Its clocks
   # and port budgets are replaced by the top's own.

@@ -35,6 +35,7 @@ VIEWS = [
     ("flow/sdc/dcs_part_func.sdc", None),
     ("flow/sdc/dcs_part_shift.sdc", None),
     ("flow/sdc/dcs_top_func.sdc", None),
+    ("flow/sdc/dcs_top_func_scan.sdc", None),
     ("flow/sdc/dcs_top_shift.sdc", None),
     ("flow/cell_list.tcl", None),
 ]

@@ -13,7 +13,7 @@ gds = "build/dcs_top/6_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/dcs_top_func.sdc"]
+sdc = ["flow/sdc/dcs_top_func.sdc", "flow/sdc/dcs_top_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
