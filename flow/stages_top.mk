@@ -31,4 +31,18 @@ $(TOP_DIR)/5_2_vt.odb: $(TOP_DIR)/.vt.stamp
 top-vt: $(TOP_DIR)/5_2_vt.odb
 .PHONY: top-vt
 
-$(eval $(call stage_rule,dcs_top,finish,finish,$(TOP_DIR)/5_2_vt.odb,6_final.odb,$(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS) $(PART_GDS)))
+# Pins still over the slew limit at the end of a long two-pin wire get a
+# repeater halfway along it, and only the split nets are routed again
+# (top_drv.tcl); the final stage reads this database.
+$(TOP_DIR)/.drv.stamp: FORCE | $(TOP_DIR)/5_2_vt.odb
+	@$(call stamp,$@,$(TOP_DIR)/5_2_vt.odb $(TOP_DIR)/5_1_eco.spef $(SCRIPTS)/top_drv.tcl $(SCRIPTS)/common.tcl $(TOP_SDC) $(TOP_VIEWS),$(THREADS))
+
+$(TOP_DIR)/5_3_drv.odb: $(TOP_DIR)/.drv.stamp
+	@echo "== dcs_top: drv"
+	cd $(DCS_ROOT) && DCS_LEVEL=dcs_top DCS_IN=$(TOP_DIR)/5_2_vt.odb DCS_SPEF=$(TOP_DIR)/5_1_eco.spef \
+		DCS_OUT=$@ $(OPENROAD) $(SCRIPTS)/top_drv.tcl 2>&1 | tee $(TOP_DIR)/5_3_drv.log
+
+top-drv: $(TOP_DIR)/5_3_drv.odb
+.PHONY: top-drv
+
+$(eval $(call stage_rule,dcs_top,finish,finish,$(TOP_DIR)/5_3_drv.odb,6_final.odb,$(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS) $(PART_GDS)))
