@@ -168,18 +168,24 @@ partition clock pin to its SRAM clock pins     313.4 to 342.2 ps      ``runs/par
 =============================================  =====================  ========================
 
 ``make flat-timing`` links both netlists with every instance's SPEF. On
-route 5, the routed top without its ECO (``runs/top-route-5.rst``), it
-reads:
+the final database of ``runs/top-signoff-6.rst`` (route 6, its ECO, the
+threshold swaps and the slew repeaters) it reads:
 
 =========================================  =================  ===========================
-Figure (route 5, flat)                     Value              Run
+Figure (final database, flat)              Value              Run
 =========================================  =================  ===========================
-clk_core insertion, SS                     520.9 to 573.5 ps  ``runs/top-route-5.rst``
-clk_core skew, SS                          52.6 ps            ``runs/top-route-5.rst``
-clk_core insertion, FF                     342.3 to 396.5 ps  ``runs/top-route-5.rst``
-clk_core skew, FF                          54.2 ps            ``runs/top-route-5.rst``
-clk_reg insertion, SS                      91.9 to 105.9 ps   ``runs/top-route-5.rst``
+clk_core insertion, SS                     515.8 to 570.7 ps  ``runs/top-signoff-6.rst``
+clk_core skew, SS                          54.9 ps            ``runs/top-signoff-6.rst``
+clk_core insertion, FF                     335.2 to 392.4 ps  ``runs/top-signoff-6.rst``
+clk_core skew, FF                          57.2 ps            ``runs/top-signoff-6.rst``
+clk_reg insertion, SS                      91.0 to 103.9 ps   ``runs/top-signoff-6.rst``
+setup WNS, functional mode, SS             -49.0 ps           ``runs/top-signoff-6.rst``
+hold WNS, functional mode, FF              -4.5 ps            ``runs/top-signoff-6.rst``
 =========================================  =================  ===========================
+
+The flat setup and hold misses lie on paths into and out of the
+partitions, which sign-off times through the partition's views and passes
+(see "Partition timing views" below).
 
 Paths through the SRAMs rest on their timing views, which the kit gives
 at the typical corner only, derated by 10% each way in the partition's
@@ -318,17 +324,23 @@ three units, route 4       not compared path by path; the worst setup path
                            -2.42 ns at SS in sign-off with the view and
                            -3,497.5 ps flat, at its register inside the
                            partition (``runs/top-signoff-3.rst``)
-two units                  **not yet measured on the two-unit build**
+two units, route 6 final   ``make view-accuracy`` at ``u_part4``'s 516 pins:
+                           the view is up to 72.3 ps optimistic for setup at
+                           SS on an input (``ctl_nbr[2]``) and up to 47.0 ps
+                           optimistic for hold at FF on an output
+                           (``ctl_busy``); its clock-to-output arcs are up to
+                           100.7 ps pessimistic for setup (``ctl_busy``);
+                           limit 5 ps, fails (``runs/top-signoff-6.rst``)
 =========================  ===================================================
 
 What was run
 ------------
 
-``make handoff`` was run on a copy of the reference build of route 4 and
-partition sign-off 5 (three units) at commit 7b8bf3a. Every view passed
-its check, and the manifest listed 19 files. It has not been run on the
-two-unit build, which is not yet routed. The check's failure on a stub
-build with one empty and one stale view runs in CI. The arrivals at the
-partition clock pins were read once, on route 4. Every other figure in these
-notes comes from the run record named beside it, and none has been measured
-on the two-unit build.
+``make handoff`` was run on the final databases of both levels
+(``runs/top-signoff-6.rst`` and ``runs/part-signoff-7.rst``) and wrote 20
+views with their manifest. Its failure on a stub build with one empty and
+one stale view runs in CI. The flat figures and the view comparison above
+come from that final database, each from the run record named beside it;
+the arrivals at the partition clock pins from the tree stages are
+placement estimates. The flat timing fails at SS setup and FF hold, and
+the view comparison fails its 5 ps limit; both are open.

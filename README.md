@@ -10,20 +10,24 @@ behavior `doc/interface.rst`.
 
 ![Routed top](runs/dcs_top_route.png)
 
-The picture is route 5 of `runs/top-route-5.rst`, the top routed on the
-two-unit partitions, drawn from its GDS at commit 1df3466
-(`flow/scripts/gds_image.py`): the top's own wires on M2 (blue), M3
-(green), M4 (orange), M5 (violet), M6 (cyan) and M7 (red, with the M7
-straps), the eight partitions as outlines. The north-row partitions'
-reference taps cross the south row on M7. The routed partition is in
-`runs/dcs_part_route.png` (`runs/part-route-4.rst`).
+The picture is the final top of `runs/top-signoff-6.rst` (route 6, its
+ECO, the threshold swaps and six slew repeaters), drawn from its GDS at
+commit 60facd1 (`flow/scripts/gds_image.py`): the top's own wires on M2
+(blue), M3 (green), M4 (orange), M5 (violet), M6 (cyan) and M7 (red, with
+the M7 straps), the eight partitions as outlines. The north-row
+partitions' reference taps cross the south row on M7. The routed partition
+is in `runs/dcs_part_route.png` (`runs/part-route-4.rst`).
 
 ## Status
 
 The design is not signed off. The partition is: its sign-off reads
 SIGNOFF PASS dcs_part with 29 checks passed (`runs/part-signoff-7.rst`).
-The top is routed clean on it but misses setup, hold and slew, and its
-ECO did not route clean.
+The top's sign-off 6 on its final database reads
+SIGNOFF PASS dcs_top with 29 checks passed
+(`runs/top-signoff-6.rst`, commit 60facd1), but the project's flat timing
+of the same database fails, the partition's timing views miss their
+accuracy limit, `make signoff` has not been run from a clean checkout,
+and release 1.0 is not made.
 
 The partition was synthesized at two units (68,298 cells), placed in its
 frozen 132.192 x 181.440 um outline with its pins in one planned order,
@@ -32,39 +36,39 @@ given a designed clock tree and routed with no violation. It ends at
 
 The top merges the partitions' solver and results words through 2:1 trees
 along the north strip and keeps every register's name through synthesis
-(`runs/top-rtl-buses.rst`); the rtl check now passes at the top. Its
-floorplan is sized from a count of the nets that cross each region
-(`runs/top-floorplan-5.rst`, `runs/top-place-8.rst`): 597.696 x 459.240 um
-with a 72.36 um north strip and a 25.92 um west margin. Its H-tree gives
-every buffer one branch and brings the eight partition pins to 240.2 to
-244.9 ps at SS (`runs/top-cts-6.rst`).
+(`runs/top-rtl-buses.rst`). Its floorplan is sized from a count of the
+nets that cross each region (`runs/top-floorplan-5.rst`,
+`runs/top-place-8.rst`): 597.696 x 459.240 um with a 72.36 um north strip
+and a 25.92 um west margin. Its H-tree brings the eight partition pins to
+240.2 to 244.9 ps at SS (`runs/top-cts-6.rst`). Route 6 draws every M7
+strap pair on one 9.012 um lattice, so that the north-row reference taps
+keep to M7 (`runs/top-route-6.rst`). Its ECO (ECO 3) repairs on the
+routed wires and routes the whole design again with 0 violations.
 
-Route 6 (`runs/top-route-6.rst`, commit 124e34e) draws every M7 strap pair
-on one 9.012 um lattice over the die and the partitions and leaves M7 at
-full capacity in the global routes. Route 5 had sent 138 of the 1,028
-north-row reference taps round the partitions on M2 and M3, which cost
-86.0 ps of setup; route 6 leaves 6 off M7, routes with 0 violations and
-reads -34.8 ps at SS, now inside the solver. Its ECO (ECO 3) routes the
-whole repaired design again with 0 violations. Flat timing of route 5 put
-clk_core's insertion at 520.9 to 573.5 ps with 52.6 ps of skew at SS
-(`runs/top-route-5.rst`); route 6 has not been timed flat.
+Two stages follow the ECO. The threshold swaps (`flow/scripts/top_vt.tcl`)
+take the last setup paths, ten slew pins and one hold path with 44 cells
+swapped to a twin of another threshold, which changes no wire
+(`runs/top-signoff-5.rst`). The slew stage (`flow/scripts/top_drv.tcl`)
+puts a repeater halfway along each of the six long wires still over the
+slew limit and routes only those nets again, with 0 violations
+(`runs/top-signoff-6.rst`). The functional mode times no path to the scan
+outputs, which carry data only in shift mode
+(`flow/sdc/dcs_top_func_scan.sdc`, `doc/interface.rst`); the flow's own
+stages still time them.
 
-Sign-off run 4 on route 5 (partial: `--only`, without the function checks
-and drc) passes rtl, lvs, clocks, IR (1.01% against 2%), routing and
-levels, which failed on route 4. What keeps the top open:
+What keeps the design open:
 
-- Setup at SS after ECO 3, -61.9 ps on the views (12 endpoints):
-  functional-mode scan outputs of the south-row partitions, whose links
-  cross the north row on M7, the core reset register into
-  `u_regfile.res_rd`, and solver paths whose flops hang on the two halves
-  of the H-tree. Route 6 before its ECO read -34.8 ps (51 endpoints).
-- Hold at FF after ECO 3, -0.3 ps on one endpoint. The tree and the ECO
-  repair hold behind the partitions' outputs with 30 ps more margin,
-  because the partition's fast view reads those paths 33.7 ps optimistic
-  against flat timing.
-- 17 pins over the slew limit at SS after ECO 3 (6 at TT, 3 at FF).
-- The threshold-swap stage after the ECO crashed in OpenROAD, so route 6
-  has no final database, GDS, flat timing or sign-off run.
+- Flat timing (`scripts/flat_timing.tcl`) of the final top misses setup
+  by 49.0 ps at SS on 8 endpoints, scheduler outputs crossing `u_part7`
+  into `u_part3`'s input registers first, and hold by 4.5 ps at FF on 7
+  `sol_wdata` registers behind `u_part6`. Insertion (515.8 to 570.7 ps)
+  and skew (54.9 ps) pass the 600 ps and 100 ps limits; the closure
+  target of 570 ps is missed by 0.7 ps.
+- Sign-off does not see those misses, because it times the partitions
+  through their Liberty views, which read the inputs up to 72.3 ps
+  optimistic for setup and the outputs up to 47.0 ps optimistic for hold
+  against flat timing (`make view-accuracy`, limit 5 ps).
+- `make signoff` from a clean checkout, and the release runs, are not done.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -85,23 +89,20 @@ levels, which failed on route 4. What keeps the top open:
 | top placement, global-route overflow | 0 | 0 (placement-stage abstract) | `runs/top-place-8.rst` |
 | top placed WNS at SS | -47 ps or better | -306.3 ps with ideal clocks (scan inputs), misses | `runs/top-place-8.rst` |
 | top tree, clock pin to partition pins | 250 ps, within 15 ps | 240.2 to 244.9 ps at SS, spread 4.7 ps (16.8 ps at FF), placement estimate on the routed two-unit views | `runs/top-cts-6.rst` |
-| top static IR drop at SS, fed every 50 um on M9 | 2% share | 1.01% on VDD, 1.03% on VSS (sign-off run 4 on route 5) | `runs/top-route-5.rst` |
-| top route | 0 overflow, 0 violations | 0 and 0 (route 6, commit 124e34e); the ECO's full route of its repaired placement 0 and 0 (commit f19136c) | `runs/top-route-6.rst` |
-| top setup / hold, routed | 0 ps | after ECO 3 on route 6: -61.9 ps at SS / -0.3 ps at FF, 17 slew pins (commit f19136c), misses | `runs/top-route-6.rst` |
-| top sign-off | SIGNOFF PASS | run 4 on route 5, partial (no function checks, no drc): OPEN on slack and electrical; rtl, lvs, clocks, ir, routing and levels pass, their stale pending rows removed; power 617.3 mW at SS | `runs/top-route-5.rst` |
-| flat timing, insertion 570 ps, skew 85 ps | pass | route 5: insertion 520.9 to 573.5 ps, skew 52.6 ps at SS; setup -264.3 ps, hold -16.0 ps; fails | `runs/top-route-5.rst` |
-| partition views against flat timing | 5 ps | route 4, u_part4: +1,066.6 ps at the taps, outputs -13 to -89 ps setup and +15 to +45 ps hold; fails | `runs/views-accuracy-1.rst` |
-| scan shift through every chain | pass | partition: 4 chains shift their length (route 4's final netlist); top: 35 chains shift their length (route 5) | `make check-scan-part`, `make check-scan-top` |
-| SLVT share and cell list, final netlists | 28% at most, listed cells | partition pass, SLVT 1.5% (1,102 of 73,921); top pass, no SLVT (route 5) | `make check-cells` |
+| top static IR drop at SS, fed every 50 um on M9 | 2% share | 1.03% (6.50 mV), sign-off 6 on the final database | `runs/top-signoff-6.rst` |
+| top route | 0 overflow, 0 violations | 0 and 0 (route 6, commit 124e34e); the ECO's full route of its repaired placement 0 and 0 (commit f19136c); the slew stage's route 0 and 0 (commit 60facd1) | `runs/top-route-6.rst`, `runs/top-signoff-6.rst` |
+| top setup / hold, routed | 0 ps | final database, sign-off 6: setup and hold pass in both modes at SS, TT and FF, 0 slew pins (commit 60facd1) | `runs/top-signoff-6.rst` |
+| top sign-off | SIGNOFF PASS | run 6 on the final database: SIGNOFF PASS, 29 checks, setup +0.4 ps at SS and hold +0.1 ps at FF through the partition views (commit 60facd1) | `runs/top-signoff-6.rst` |
+| flat timing, insertion 570 ps, skew 85 ps | pass | final database: insertion 515.8 to 570.7 ps, skew 54.9 ps at SS; setup -49.0 ps at SS, hold -4.5 ps at FF; fails | `runs/top-signoff-6.rst` |
+| partition views against flat timing | 5 ps | final database, u_part4: inputs up to 72.3 ps optimistic for setup, outputs up to 47.0 ps optimistic for hold and 100.7 ps pessimistic for setup; fails | `runs/top-signoff-6.rst` |
+| scan shift through every chain | pass | partition: 4 chains shift their length (route 4's final netlist); top: 35 chains shift their length (final database) | `make check-scan-part`, `make check-scan-top`, `runs/top-signoff-6.rst` |
+| SLVT share and cell list, final netlists | 28% at most, listed cells | partition pass, SLVT 1.5% (1,102 of 73,921); top pass, SLVT 0.1% (43 of 51,172, final database) | `make check-cells`, `runs/top-signoff-6.rst` |
 | no control output unknown after reset | pass | pass at both levels (CI) | `scripts/check_reset_x.sh` |
 
-Open: the top's setup after ECO 3 (scan outputs timed in functional mode,
-the core reset register, the solver across the two tree halves), the
-crash of the top's threshold-swap stage, flat timing on route 6, the top's
-drc, function checks and a full
-sign-off run, the partition's insertion (26.7 ps
-over its 320 ps) and five SRAMs clocked after their input flops, the views'
-accuracy against flat timing, and release 1.0.
+Open: flat timing of the final top (setup -49.0 ps at SS, hold -4.5 ps at
+FF), the partition views' accuracy against flat timing, the partition's
+insertion (26.7 ps over its 320 ps) and five SRAMs clocked after their
+input flops, `make signoff` from a clean checkout, and release 1.0.
 
 ## Known weaknesses
 
@@ -118,9 +119,13 @@ accuracy against flat timing, and release 1.0.
 - The top's placement leaves the north-row tap nets out of repair, so that
   repair buffers do not pull them into the middle channel; at the
   placement estimate they show 265 slew misses (`runs/top-place-8.rst`).
-- The scan inputs of the south-row partitions miss their 470 ps functional
-  budget by about 300 ps at placement, and by 38 ps after route 4's tree.
-  They are used only in shift mode, but the functional SDC times them.
+- The scan inputs keep their 470 ps budget in functional mode, and flat
+  timing of the final top reads `scan_in[13]` into `u_part3` at -39.0 ps.
+  With `scan_en` at 0 no scan input reaches a register, so a false path
+  like the scan outputs' would hold, but it is not applied. The scan
+  outputs' false path sits in `flow/sdc/dcs_top_func_scan.sdc`, which
+  sign-off, flat timing and the hand-off read and the flow's stages do not,
+  so the flow still repairs those links.
 - The partition's Liberty views differ from flat timing: each output arc
   holds the late table, derated again at the top, and the setup and hold
   arcs have no slew table (`runs/views-accuracy-1.rst`). The top's
@@ -132,7 +137,12 @@ accuracy against flat timing, and release 1.0.
   estimate (`runs/top-route-6.rst`).
 - The hold margin of 30 ps behind the partitions' outputs stands in for a
   fast view with early clock-to-output tables; it is sized from one path
-  of route 5 and costs about 2,300 hold buffers at the top.
+  of route 5 and costs about 2,300 hold buffers at the top. On the final
+  top the views read the outputs up to 47.0 ps optimistic for hold, and
+  flat timing misses hold by 4.5 ps behind `u_part6` (`runs/top-signoff-6.rst`).
+- The threshold-swap and slew stages after the top's ECO time the design
+  through the partition's views, not flat, and the slew stage mends only
+  pins at the end of a two-pin wire, with one repeater each.
 - The partition's timing views carry no input slew limit and no slew table
   on their setup and hold arcs, so on route 5 the top's sign-off read the
   long reference taps at -86.0 ps where flat timing read -264.3 ps, and the
@@ -200,7 +210,7 @@ sign-off. It took 13 minutes on 15 cores.
 ## Building
 
     make part-finish part-abstract    # partition to GDS (through its ECO), LEF and Liberty views, into build/dcs_part
-    make top-finish                   # top to GDS (through top-grt and top-route), into build/dcs_top
+    make top-finish                   # top to GDS (through top-route, top-eco, top-vt and top-drv), into build/dcs_top
     make ir-sources                   # the top's IR feed points from its grid, signoff/dcs_top.sources.toml
     make signoff                      # both levels, sign-off and the project's own checks
     make handoff                      # hand-off views of both routed levels into build/handoff, with MANIFEST
