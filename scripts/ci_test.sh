@@ -164,7 +164,7 @@ run_test limits_part signoff validate signoff/dcs_part.limits.toml
 run_test limits_top signoff validate signoff/dcs_top.limits.toml
 
 # Hand-off manifest on a bad build
-run_test handoff_bad_views expect_failure "2 of 19 views not handed off: build/dcs_part/dcs_part.lef (older than build/dcs_part/6_final.odb), build/dcs_part/dcs_part_typical.lib (empty)" \
+run_test handoff_bad_views expect_failure "2 of 20 views not handed off: build/dcs_part/dcs_part.lef (older than build/dcs_part/6_final.odb), build/dcs_part/dcs_part_typical.lib (empty)" \
   handoff_bad_views
 
 # Own checks: reset X on the RTL, then each check on its bad input
