@@ -205,7 +205,8 @@ deliberately bad input, which must fail), then the long ones in parallel
 with their logs in `build/ci/logs/`: the benches, coverage and mutants of
 both levels, the partition flow through global placement with its
 floorplan rules and early sign-off, and the top's synthesis with its early
-sign-off. It took 13 minutes on 15 cores.
+sign-off. It took 16 minutes on 15 cores on a clean clone with an empty
+HOME (commit c01662e).
 
 ## Building
 
@@ -227,4 +228,9 @@ missing, empty or older than its database.
 
 ## Release
 
-Release 1.0 is not made, because the design is not signed off.
+Release 1.0 is not made, because the design is not signed off: flat
+timing of the final top fails and no `make signoff` run from a clean
+checkout exists. The top's sign-off 6 (SIGNOFF PASS, recorded) was a
+normal run; the top has had no `--release` run. The partition's release
+run reads SIGNOFF PASS dcs_part with 29 checks under the release bars
+(`runs/part-release-1.rst`, commit 5c72504).
