@@ -46,7 +46,7 @@ keep to M7 (`runs/top-route-6.rst`). Its ECO (ECO 3) repairs on the
 routed wires and routes the whole design again with 0 violations.
 
 Two stages follow the ECO. The threshold swaps (`flow/scripts/top_vt.tcl`)
-take the last setup paths, ten slew pins and one hold path with 44 cells
+take the last setup paths, eleven slew pins and one hold path with 44 cells
 swapped to a twin of another threshold, which changes no wire
 (`runs/top-signoff-5.rst`). The slew stage (`flow/scripts/top_drv.tcl`)
 puts a repeater halfway along each of the six long wires still over the
@@ -68,7 +68,7 @@ What keeps the design open:
   through their Liberty views, which read the inputs up to 72.3 ps
   optimistic for setup and the outputs up to 47.0 ps optimistic for hold
   against flat timing (`make view-accuracy`, limit 5 ps).
-- `make signoff` from a clean checkout, and the release runs, are not done.
+- `make signoff` from a clean checkout and the top's release run are not done.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
