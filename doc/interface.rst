@@ -45,7 +45,9 @@ at 1, at up to 100 MHz. In functional mode ``scan_en`` is 0: no ``scan_in``
 value reaches a register, and ``scan_out`` has no defined value (the RTL
 drives it low; the stitched netlist shows the last flop of each chain).
 Sample ``scan_out`` only in shift mode. Functional mode times no path to
-``scan_out`` (``flow/sdc/dcs_top_func_scan.sdc``).
+``scan_out`` and none from ``scan_in`` (``flow/sdc/dcs_top_func_scan.sdc``);
+``scripts/flat_timing.tcl`` checks on the final netlists that each scan input
+reaches only SI pins of scan flops whose SE is 0 in functional mode.
 
 Partition ports
 ---------------

@@ -45,4 +45,22 @@ $(TOP_DIR)/5_3_drv.odb: $(TOP_DIR)/.drv.stamp
 top-drv: $(TOP_DIR)/5_3_drv.odb
 .PHONY: top-drv
 
-$(eval $(call stage_rule,dcs_top,finish,finish,$(TOP_DIR)/5_3_drv.odb,6_final.odb,$(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS) $(PART_GDS)))
+# Paths across the partition boundary that miss when the top is timed flat,
+# with every partition's final netlist and SPEF, get threshold swaps and
+# stronger sizes (setup) and buffers (hold) on top cells; only the changed
+# nets are routed again (top_flat.tcl). The final stage reads this database.
+TOP_FUNC_SCAN_SDC = $(SDC_DIR)/dcs_top_func_scan.sdc
+FLAT_INPUTS = $(BUILD)/dcs_part/6_final.v $(BUILD)/dcs_part/6_final_SS.spef $(BUILD)/dcs_part/6_final_FF.spef
+
+$(TOP_DIR)/.flat.stamp: FORCE | $(TOP_DIR)/5_3_drv.odb
+	@$(call stamp,$@,$(TOP_DIR)/5_3_drv.odb $(TOP_DIR)/5_3_drv.spef $(SCRIPTS)/top_flat.tcl $(SCRIPTS)/top_flat_find.tcl $(SCRIPTS)/top_drv.tcl $(SCRIPTS)/common.tcl $(TOP_SDC) $(TOP_FUNC_SCAN_SDC) $(TOP_VIEWS) $(FLAT_INPUTS) $(KIT)/dont_use.txt,$(THREADS))
+
+$(TOP_DIR)/5_4_flat.odb: $(TOP_DIR)/.flat.stamp
+	@echo "== dcs_top: flat"
+	cd $(DCS_ROOT) && DCS_LEVEL=dcs_top DCS_IN=$(TOP_DIR)/5_3_drv.odb DCS_SPEF=$(TOP_DIR)/5_3_drv.spef \
+		DCS_OUT=$@ $(OPENROAD) $(SCRIPTS)/top_flat.tcl 2>&1 | tee $(TOP_DIR)/5_4_flat.log
+
+top-flat: $(TOP_DIR)/5_4_flat.odb
+.PHONY: top-flat
+
+$(eval $(call stage_rule,dcs_top,finish,finish,$(TOP_DIR)/5_4_flat.odb,6_final.odb,$(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS) $(PART_GDS)))

@@ -180,6 +180,14 @@ run_test flat_timing_late_clock expect_failure "clk_core insertion 769.2 ps" env
   DCS_TOP_SDC=${late_clock}/dcs_top.sdc DCS_TOP_SCAN_SDC=${late_clock}/dcs_top_scan.sdc \
   DCS_PART_SDC=${late_clock}/dcs_part.sdc \
   sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
+scan_in_case=tests/cases/flat_scan_in
+run_test flat_timing_scan_in expect_failure "1 endpoints of the scan inputs are not an SI pin under SE = 0, first: bad_reg/D" \
+  env DCS_FLAT_DIR=build/ci/checks/flat_scan_in \
+  DCS_TOP_NETLIST=${scan_in_case}/dcs_top.v DCS_PART_NETLIST=${late_clock}/dcs_part.v \
+  DCS_TOP_SPEF_SS=${scan_in_case}/dcs_top.spef DCS_PART_SPEF_SS=${late_clock}/dcs_part.spef \
+  DCS_TOP_SDC=${scan_in_case}/dcs_top.sdc DCS_TOP_SCAN_SDC=${scan_in_case}/dcs_top_scan.sdc \
+  DCS_PART_SDC=${late_clock}/dcs_part.sdc \
+  sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
 
 run_test floorplan_wide_channel expect_failure "channel of 16.000 um between columns" env DCS_ROOT="$PWD" \
   FLOW_HOME=/opt/orfs/flow THREADS=1 KIT=build/kit SDC_DIR=flow/sdc DCS_LEVEL=dcs_top \

@@ -255,6 +255,40 @@ if {$mode eq "shift" && [llength $scan_enable] > 0} {
   note "scan_en held at 1 on [llength $flops] scan flops, [llength $gates] clock gates left open"
 }
 
+# scan inputs in functional mode
+# dcs_top_func_scan.sdc times no path from scan_in in functional mode, on the
+# premise that each scan input reaches only the SI pins of scan flops whose
+# SE is at constant 0 there. Any other endpoint fails the check.
+set scan_inputs [get_ports -quiet scan_in*]
+if {$mode eq "func" && [llength $scan_inputs] > 0} {
+  set endpoints 0
+  set bad {}
+  foreach port $scan_inputs {
+    foreach pin [get_fanout -from $port -endpoints_only -flat -trace_arcs all] {
+      if {[get_property $pin is_port]} {
+        lappend bad "[get_full_name $pin] (port)"
+        continue
+      }
+      incr endpoints
+      set inst [get_cells -of_objects $pin]
+      set lib_pin [get_property $pin lib_pin_name]
+      set enable [get_pins -quiet -of_objects $inst -filter "lib_pin_name == SE"]
+      if {$lib_pin ne "SI" || [llength $enable] != 1} {
+        lappend bad "[get_full_name $pin] ([get_property $inst ref_name] pin $lib_pin)"
+      } elseif {[sta::pin_sim_logic_value $enable] ne "0"} {
+        lappend bad "[get_full_name $pin] (SE at [sta::pin_sim_logic_value $enable])"
+      }
+    }
+  }
+  if {[llength $bad] > 0} {
+    fail "[llength $bad] endpoints of the scan inputs are not an SI pin under SE = 0, first: [lindex $bad 0]"
+  } elseif {$endpoints == 0} {
+    fail "the [llength $scan_inputs] scan inputs reach no endpoint"
+  } else {
+    note "[llength $scan_inputs] scan inputs reach $endpoints SI pins, each with SE at 0"
+  }
+}
+
 # setup and hold
 note "timing setup and hold"
 set setup [ps [sta::worst_slack_cmd max]]

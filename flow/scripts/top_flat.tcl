@@ -1,0 +1,279 @@
+# Flat-timed ECO on the routed top, after the slew stage
+# Sign-off times the partitions through their Liberty views, which read the
+# paths across the partition boundary more optimistically than flat timing
+# does (scripts/view_accuracy.tcl). This stage times the top flat, with every
+# partition's final netlist and SPEF (top_flat_find.tcl under sta, one corner
+# a run), and mends the paths that miss there:
+#   1. setup at SS: top cells on each missing path are swapped to a faster
+#      threshold or a stronger size of the same function;
+#   2. hold at FF, with those swaps in place: a buffer goes in front of each
+#      top register input under the hold target;
+#   3. setup at SS again with every edit, as a check of the hold buffers.
+# The edits are then made in the database. The new and resized cells are
+# legalized alone; the nets of every cell that moved or changed size, and
+# the split nets, lose their wires and are routed again (top_drv.tcl's
+# routing run). The stage fails on any router violation, then extracts and
+# times the result through the views at every corner. A second round of
+# setup at SS on the routed wires swaps thresholds alone, which changes no
+# wire, and the result is timed flat at SS and FF.
+
+source $::env(DCS_ROOT)/flow/scripts/common.tcl
+
+proc physical_masters {} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  return $physical
+}
+
+# Write the netlist of a database in a run of its own
+if {[info exists ::env(DCS_WRITE_NETLIST)]} {
+  read_db $::env(DCS_IN)
+  write_verilog -remove_cells [physical_masters] $::env(DCS_OUT)
+  exit
+}
+
+# Swap cells to a twin of another threshold in a run of its own, keeping
+# every wire: the second round on the routed database.
+if {[info exists ::env(DCS_FLAT_SWAPS)]} {
+  read_db $::env(DCS_IN)
+  set block [ord::get_db_block]
+  set fh [open $::env(DCS_FLAT_SWAPS)]
+  set count 0
+  foreach line [split [read $fh] \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    lassign $line kind name cell
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    set master [[ord::get_db] findMaster $cell]
+    if {$kind ne "resize" || $inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 157 "cannot swap: $line"
+    }
+    if {[$master getWidth] != [[$inst getMaster] getWidth]} {
+      utl::error FLW 158 "$cell is not a twin of [[$inst getMaster] getName] in outline: $line"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $fh
+  puts "top_flat: $count threshold swaps on the routed database"
+  write_db $::env(DCS_OUT)
+  exit
+}
+
+set out_dir [file dirname $::env(DCS_OUT)]
+set stage [file rootname [file tail $::env(DCS_OUT)]]
+set report_dir [dcs_report_dir]
+set drv_script $::env(DCS_ROOT)/flow/scripts/top_drv.tcl
+set find_script $::env(DCS_ROOT)/flow/scripts/top_flat_find.tcl
+set part_dir $::dcs_build/dcs_part
+set sta_threads [expr {min(4, $::env(THREADS))}]
+
+# Run top_flat_find.tcl for one task and corner; its lines go to the log,
+# and the worst paths of the corner to a report of the same name.
+proc find {tag task corner netlist spef edits_in edits_out {vt_only 0}} {
+  set log $::report_dir/${::stage}_${tag}_${task}_$corner.log
+  set failed [catch {
+    exec env DCS_FLAT_TASK=$task DCS_FLAT_CORNER=$corner DCS_FLAT_TOP_V=$netlist \
+      DCS_FLAT_VT_ONLY=$vt_only DCS_FLAT_REPORT=[file rootname $log].rpt \
+      DCS_FLAT_TOP_SPEF=$spef DCS_FLAT_PART_V=$::part_dir/6_final.v \
+      DCS_FLAT_PART_SPEF=$::part_dir/6_final_$corner.spef DCS_FLAT_EDITS_IN=$edits_in \
+      DCS_FLAT_EDITS_OUT=$edits_out \
+      sta -no_init -no_splash -threads $::sta_threads -exit $::find_script > $log 2>@1
+  } message]
+  set fh [open $log]
+  set text [read $fh]
+  close $fh
+  foreach line [split $text \n] {
+    if {[string match "top_flat: *" $line]} {
+      puts $line
+    }
+  }
+  if {$failed} {
+    utl::error FLW 150 "flat $task run at $corner failed: $message (see $log)"
+  }
+}
+
+# The database escapes the brackets in instance names; the timer does not.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc read_edits {file} {
+  set edits {}
+  set fh [open $file]
+  foreach line [split [read $fh] \n] {
+    if {[string trim $line] ne "" && ![string match #* $line]} {
+      lappend edits $line
+    }
+  }
+  close $fh
+  return $edits
+}
+
+dcs_load_db SS
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spef $::env(DCS_SPEF)
+
+# 1 to 3: the edits, found flat
+set netlist $out_dir/${stage}_input.v
+write_verilog -remove_cells [physical_masters] $netlist
+set setup_edits $out_dir/${stage}_setup.edits
+set hold_edits $out_dir/${stage}_hold.edits
+find 1 setup SS $netlist $spef "" $setup_edits
+find 1 hold FF $netlist $spef $setup_edits $hold_edits
+find 1 verify SS $netlist $spef "$setup_edits $hold_edits" ""
+set edits [concat [read_edits $setup_edits] [read_edits $hold_edits]]
+puts "top_flat: [llength $edits] edits"
+
+# 4: the edits in the database
+set changed {}
+set split_nets {}
+set moved_nets {}
+foreach edit $edits {
+  switch [lindex $edit 0] {
+    resize {
+      lassign $edit - name cell
+      set inst [$block findInst [db_name $name]]
+      set master [[ord::get_db] findMaster $cell]
+      if {$inst eq "NULL" || $master eq "NULL"} {
+        utl::error FLW 151 "cannot resize $name to $cell"
+      }
+      set width [[$inst getMaster] getWidth]
+      $inst swapMaster $master
+      if {[$master getWidth] != $width} {
+        lappend changed [$inst getName]
+      }
+    }
+    buffer {
+      lassign $edit - name cell net pin
+      lassign [split $pin /] load_name mterm
+      # A buffer in front of an earlier one names it as the flat run did.
+      if {[info exists new_name($load_name)]} {
+        set load_name $new_name($load_name)
+        set pin $load_name/$mterm
+      }
+      set load [$block findInst [db_name $load_name]]
+      if {$load eq "NULL"} {
+        utl::error FLW 152 "no instance $load_name for $edit"
+      }
+      set box [$load getBBox]
+      set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                         [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+      set old_net [[[$load findITerm $mterm] getNet] getName]
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [get_pins $pin] \
+        -location $location -buffer_name $name -net_name $net
+      # The resizer appends a number to the names that it is given.
+      set cells [get_cells -quiet ${name}*]
+      if {[llength $cells] != 1} {
+        utl::error FLW 153 "the buffer $name was not found once: [llength $cells] cells"
+      }
+      set inst [$block findInst [get_full_name $cells]]
+      set new_name($name) [$inst getName]
+      set new_net [[[$inst findITerm Y] getNet] getName]
+      lappend changed [$inst getName]
+      lappend split_nets $old_net $new_net
+      puts "top_flat: [$inst getName] in front of $pin, nets $old_net and $new_net"
+    }
+  }
+}
+
+# Legalize the new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of the cells that moved or changed size, and the split nets, lose
+# their wires.
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend split_nets [$net getName]
+    }
+  }
+}
+set split_nets [lsort -unique $split_nets]
+foreach name $split_nets {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach net [$block getNets] {
+  $net clearGuides
+}
+global_connect
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 154 "supply pin of $name unconnected"
+    }
+  }
+}
+puts "top_flat: [llength $changed] cells legalized, [llength $split_nets] nets to route again"
+
+if {[llength $split_nets] > 0} {
+  set placed $out_dir/${stage}_placed.odb
+  dcs_write $placed
+  exec env DCS_DRV_ROUTE=1 DCS_IN=$placed DCS_OUT=$::env(DCS_OUT) \
+    openroad -exit -no_init -no_splash -threads $::env(THREADS) $drv_script >@ stdout 2>@ stderr
+  set drc_file $report_dir/${stage}_drc.rpt
+  if {![file exists $drc_file]} {
+    utl::error FLW 155 "$drc_file was not written"
+  }
+  set fh [open $drc_file]
+  set violations [regexp -all -line {^\s*violation type:} [read $fh]]
+  close $fh
+  puts "top_flat: $violations router violations"
+  if {$violations > 0} {
+    utl::error FLW 156 "detailed route left $violations violations, see $drc_file"
+  }
+} else {
+  dcs_write $::env(DCS_OUT)
+}
+
+# 5: the result on its own wires, through the views and flat
+set new_spef $out_dir/$stage.spef
+exec env DCS_EXTRACT_SPEF=$new_spef DCS_IN=$::env(DCS_OUT) openroad -exit -no_init -no_splash \
+  -threads $::env(THREADS) $drv_script >@ stdout 2>@ stderr
+foreach corner {SS TT FF} {
+  exec env DCS_DRV_JUDGE=$corner DCS_DRV_TAG=$stage DCS_IN=$::env(DCS_OUT) DCS_SPEF=$new_spef \
+    openroad -exit -no_init -no_splash -threads 1 $drv_script 2>@ stderr | grep "^top_drv:" >@ stdout
+}
+set routed_netlist $out_dir/${stage}_routed.v
+exec env DCS_WRITE_NETLIST=1 DCS_IN=$::env(DCS_OUT) DCS_OUT=$routed_netlist openroad -exit -no_init \
+  -no_splash -threads 1 [info script] >@ stdout 2>@ stderr
+
+# 6: a second round of setup on the routed wires, threshold swaps alone,
+# since the new routes of the resized cells can be longer than the old
+# wires that the first round timed. The swaps change no outline and no
+# wire, so the extraction stands.
+set swaps $out_dir/${stage}_swaps.edits
+find 2 setup SS $routed_netlist $new_spef "" $swaps 1
+if {[llength [read_edits $swaps]] > 0} {
+  exec env DCS_FLAT_SWAPS=$swaps DCS_IN=$::env(DCS_OUT) DCS_OUT=$::env(DCS_OUT) openroad -exit -no_init \
+    -no_splash -threads 1 [info script] >@ stdout 2>@ stderr
+}
+set final_netlist $out_dir/${stage}.v
+exec env DCS_WRITE_NETLIST=1 DCS_IN=$::env(DCS_OUT) DCS_OUT=$final_netlist openroad -exit -no_init \
+  -no_splash -threads 1 [info script] >@ stdout 2>@ stderr
+find 3 verify SS $final_netlist $new_spef "" ""
+find 3 verify FF $final_netlist $new_spef "" ""
