@@ -188,15 +188,35 @@ ci-flow:
 	@echo "== ci-flow: passed"
 
 # Rebuild both levels from the sources, then run the sign-off and the
-# project's own checks. Every step runs, and the target fails if any failed.
-signoff: part-finish part-abstract top-finish
+# project's own checks. The partition's sign-off starts as soon as its views
+# are written and runs beside the top's stages; the top's sign-off and the
+# project's checks run side by side once the top is finished. Every step
+# runs (make -k), and the target fails if any failed. Each sign-off uses
+# SIGNOFF_JOBS cores, and its log is build/signoff/LEVEL.log.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_CHECKS = check-reset-x check-scan-part check-scan-top check-cells part-check top-check flat-timing
+
+signoff:
+	$(MAKE) --no-print-directory -k -j 3 signoff-part signoff-top signoff-checks
+
+signoff-part: part-finish part-abstract
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/dcs_part.toml --out $(BUILD)/signoff/dcs_part -j $(SIGNOFF_JOBS) \
+		2>&1 | tee $(BUILD)/signoff/dcs_part.log
+
+signoff-top: part-finish part-abstract top-finish
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/dcs_top.toml --out $(BUILD)/signoff/dcs_top -j $(SIGNOFF_JOBS) \
+		2>&1 | tee $(BUILD)/signoff/dcs_top.log
+
+# The checks run one after another, each whether or not the one before passed.
+signoff-checks: part-finish part-abstract top-finish
 	status=0; \
-	signoff run signoff/dcs_part.toml --out $(BUILD)/signoff/dcs_part || status=1; \
-	signoff run signoff/dcs_top.toml --out $(BUILD)/signoff/dcs_top || status=1; \
-	for check in check-reset-x check-scan-part check-scan-top check-cells part-check top-check \
-		flat-timing; do \
+	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+.PHONY: signoff-part signoff-top signoff-checks
 
 # ---------------------------------------------------------------------------
 # pictures
