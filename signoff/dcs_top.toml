@@ -46,6 +46,15 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "each reset pin feeds only the D input of a two-flop synchronizer in its own domain"
 
+# Scan inputs in functional mode
+# dcs_top_func_scan.sdc times no path from scan_in there, which makes them
+# asynchronous inputs to this check. They carry data only in shift mode.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs, timed in shift mode only: in functional mode scan_en holds every SE at 0, so no flop takes a scan input; scripts/flat_timing.tcl checks on the final netlists that each scan input reaches only SI pins with SE at 0"
+
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
