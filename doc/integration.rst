@@ -168,24 +168,31 @@ partition clock pin to its SRAM clock pins     313.4 to 342.2 ps      ``runs/par
 =============================================  =====================  ========================
 
 ``make flat-timing`` links both netlists with every instance's SPEF. On
-the final database of ``runs/top-signoff-6.rst`` (route 6, its ECO, the
-threshold swaps and the slew repeaters) it reads:
+the final database of ``runs/top-signoff-7.rst`` (route 6, its ECO, the
+threshold swaps, the slew repeaters and the flat-timed ECO) it reads:
 
 =========================================  =================  ===========================
 Figure (final database, flat)              Value              Run
 =========================================  =================  ===========================
-clk_core insertion, SS                     515.8 to 570.7 ps  ``runs/top-signoff-6.rst``
-clk_core skew, SS                          54.9 ps            ``runs/top-signoff-6.rst``
-clk_core insertion, FF                     335.2 to 392.4 ps  ``runs/top-signoff-6.rst``
-clk_core skew, FF                          57.2 ps            ``runs/top-signoff-6.rst``
-clk_reg insertion, SS                      91.0 to 103.9 ps   ``runs/top-signoff-6.rst``
-setup WNS, functional mode, SS             -49.0 ps           ``runs/top-signoff-6.rst``
-hold WNS, functional mode, FF              -4.5 ps            ``runs/top-signoff-6.rst``
+clk_core insertion, SS                     515.8 to 570.7 ps  ``runs/top-signoff-7.rst``
+clk_core skew, SS                          54.9 ps            ``runs/top-signoff-7.rst``
+clk_core insertion, FF                     335.2 to 392.4 ps  ``runs/top-signoff-7.rst``
+clk_core skew, FF                          57.2 ps            ``runs/top-signoff-7.rst``
+clk_reg insertion, SS                      91.0 to 103.9 ps   ``runs/top-signoff-7.rst``
+setup WNS, functional mode, SS             +8.3 ps            ``runs/top-signoff-7.rst``
+hold WNS, functional mode, FF              +4.1 ps            ``runs/top-signoff-7.rst``
+setup WNS, shift mode, SS                  +176.0 ps          ``runs/top-signoff-7.rst``
+hold WNS, shift mode, FF                   +4.1 ps            ``runs/top-signoff-7.rst``
 =========================================  =================  ===========================
 
-The flat setup and hold misses lie on paths into and out of the
-partitions, which sign-off times through the partition's views and passes
-(see "Partition timing views" below).
+Flat timing passes in both modes at SS and FF. The paths into and out of
+the partitions pass there only because the top's last stage
+(``flow/scripts/top_flat.tcl``) times them flat and mends them: sign-off
+times the partitions through their views, which read these paths more
+optimistically (see "Partition timing views" below). The worst boundary
+paths are ``u_part3/branch_q[2]`` at +12.7 ps (setup, SS) and
+``sol_wdata_q[397]`` behind ``u_part6`` at +4.4 ps (hold, FF). Time the
+boundary flat, with these netlists and SPEF, after any change at the top.
 
 Paths through the SRAMs rest on their timing views, which the kit gives
 at the typical corner only, derated by 10% each way in the partition's
@@ -218,12 +225,15 @@ Ports                                                 Dir  func (max)  Clock, dr
 ``reg_ack``, ``reg_rdata``, ``scan_out[34]``          out  3.6 ns      clk_reg, 5 fF load
 ====================================================  ===  ==========  ======================
 
-The functional mode times no path to ``scan_out``: the outputs carry data
-only in shift mode (``doc/interface.rst``, "Test ports"), and
-``flow/sdc/dcs_top_func_scan.sdc`` holds that false path, read after
-``dcs_top_func.sdc``. Their output delays above stay in the SDC as budgets.
-The block's own flow stages read ``dcs_top_func.sdc`` alone and still
-repair those paths.
+The functional mode times no path to ``scan_out`` and none from
+``scan_in``: the ports carry data only in shift mode (``doc/interface.rst``,
+"Test ports"), and with ``scan_en`` at 0 each scan input reaches only SI
+pins that no flop takes. ``flow/sdc/dcs_top_func_scan.sdc`` holds both false
+paths, read after ``dcs_top_func.sdc``, and ``scripts/flat_timing.tcl``
+checks the premise of the second on the final netlists. The port delays
+above stay in the SDC as budgets. The block's flow stages up to the slew
+stage read ``dcs_top_func.sdc`` alone and still repair those paths; the
+flat-timed ECO stage reads both files.
 
 Every input has a BUFx4 driver and every output a 5 fF load. Clock
 uncertainty is 28 ps for setup and 8 ps for hold, with a 5% early and late
@@ -337,10 +347,11 @@ What was run
 ------------
 
 ``make handoff`` was run on the final databases of both levels
-(``runs/top-signoff-6.rst`` and ``runs/part-signoff-7.rst``) and wrote 20
+(``runs/top-signoff-7.rst`` and ``runs/part-signoff-7.rst``) and wrote 20
 views with their manifest. Its failure on a stub build with one empty and
-one stale view runs in CI. The flat figures and the view comparison above
-come from that final database, each from the run record named beside it;
-the arrivals at the partition clock pins from the tree stages are
-placement estimates. The flat timing fails at SS setup and FF hold, and
-the view comparison fails its 5 ps limit; both are open.
+one stale view runs in CI. The flat figures above come from the final
+database of ``runs/top-signoff-7.rst``; the view comparison was run on the
+database before its flat-timed ECO (``runs/top-signoff-6.rst``), whose
+partition views are the same, and was not run again; the arrivals at the
+partition clock pins from the tree stages are placement estimates. Flat
+timing passes; the view comparison fails its 5 ps limit and is open.

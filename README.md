@@ -10,9 +10,10 @@ behavior `doc/interface.rst`.
 
 ![Routed top](runs/dcs_top_route.png)
 
-The picture is the final top of `runs/top-signoff-6.rst` (route 6, its
-ECO, the threshold swaps and six slew repeaters), drawn from its GDS at
-commit 60facd1 (`flow/scripts/gds_image.py`): the top's own wires on M2
+The picture is the final top of `runs/top-signoff-7.rst` (route 6, its
+ECO, the threshold swaps, six slew repeaters and the flat-timed ECO), drawn
+from its GDS, built with the scripts of commit c562fc8
+(`flow/scripts/gds_image.py`): the top's own wires on M2
 (blue), M3 (green), M4 (orange), M5 (violet), M6 (cyan) and M7 (red, with
 the M7 straps), the eight partitions as outlines. The north-row
 partitions' reference taps cross the south row on M7. The routed partition
@@ -22,12 +23,14 @@ is in `runs/dcs_part_route.png` (`runs/part-route-4.rst`).
 
 The design is not signed off. The partition is: its sign-off reads
 SIGNOFF PASS dcs_part with 29 checks passed (`runs/part-signoff-7.rst`).
-The top's sign-off 6 on its final database reads
-SIGNOFF PASS dcs_top with 29 checks passed
-(`runs/top-signoff-6.rst`, commit 60facd1), but the project's flat timing
-of the same database fails, the partition's timing views miss their
-accuracy limit, `make signoff` has not been run from a clean checkout,
-and release 1.0 is not made.
+The top's sign-off on its final database reads
+SIGNOFF PASS dcs_top with 29 checks passed (sign-off 8,
+`runs/top-signoff-7.rst`, commit b606bbb), and the project's flat timing
+of the same database now passes in both modes at SS and FF. Still open:
+the partition's timing views miss their accuracy limit against flat
+timing, the flat clock insertion is 0.7 ps over the closure target,
+`make signoff` has not yet run from a clean checkout to its end, and
+release 1.0 is not made.
 
 The partition was synthesized at two units (68,298 cells), placed in its
 frozen 132.192 x 181.440 um outline with its pins in one planned order,
@@ -45,30 +48,41 @@ strap pair on one 9.012 um lattice, so that the north-row reference taps
 keep to M7 (`runs/top-route-6.rst`). Its ECO (ECO 3) repairs on the
 routed wires and routes the whole design again with 0 violations.
 
-Two stages follow the ECO. The threshold swaps (`flow/scripts/top_vt.tcl`)
+Three stages follow the ECO. The threshold swaps (`flow/scripts/top_vt.tcl`)
 take the last setup paths, eleven slew pins and one hold path with 44 cells
 swapped to a twin of another threshold, which changes no wire
 (`runs/top-signoff-5.rst`). The slew stage (`flow/scripts/top_drv.tcl`)
 puts a repeater halfway along each of the six long wires still over the
 slew limit and routes only those nets again, with 0 violations
-(`runs/top-signoff-6.rst`). The functional mode times no path to the scan
-outputs, which carry data only in shift mode
-(`flow/sdc/dcs_top_func_scan.sdc`, `doc/interface.rst`); the flow's own
-stages still time them.
+(`runs/top-signoff-6.rst`). The flat-timed ECO (`flow/scripts/top_flat.tcl`)
+times the top flat with the partitions' netlists and SPEF, since the views
+read the boundary paths too optimistically, and mends what misses there
+with threshold swaps, stronger sizes and hold buffers on top cells only;
+it took flat setup at SS from -49.0 to +8.3 ps and hold at FF from -4.5 to
++4.1 ps, routing 107 nets again with 0 violations
+(`runs/top-signoff-7.rst`). The functional mode times no path to the scan
+outputs and none from the scan inputs, which carry data only in shift mode
+(`flow/sdc/dcs_top_func_scan.sdc`, `doc/interface.rst`); flat timing
+checks on the final netlists that every scan input reaches only SI pins
+with SE at 0.
 
 What keeps the design open:
 
-- Flat timing (`scripts/flat_timing.tcl`) of the final top misses setup
-  by 49.0 ps at SS on 8 endpoints, scheduler outputs crossing `u_part7`
-  into `u_part3`'s input registers first, and hold by 4.5 ps at FF on 7
-  `sol_wdata` registers behind `u_part6`. Insertion (515.8 to 570.7 ps)
-  and skew (54.9 ps) pass the 600 ps and 100 ps limits; the closure
-  target of 570 ps is missed by 0.7 ps.
-- Sign-off does not see those misses, because it times the partitions
-  through their Liberty views, which read the inputs up to 72.3 ps
-  optimistic for setup and the outputs up to 47.0 ps optimistic for hold
-  against flat timing (`make view-accuracy`, limit 5 ps).
-- `make signoff` from a clean checkout and the top's release run are not done.
+- Sign-off times the partitions through their Liberty views, which read
+  the inputs up to 72.3 ps optimistic for setup and the outputs up to
+  47.0 ps optimistic for hold against flat timing (`make view-accuracy`
+  on the database before the flat-timed ECO, limit 5 ps,
+  `runs/top-signoff-6.rst`). The boundary passes only because the top's
+  last stage times it flat.
+- Flat clock insertion is 515.8 to 570.7 ps at SS: within the
+  specification's 600 ps, but 0.7 ps over the closure target of 570 ps.
+  The latest sinks are inside `u_part5`, on the partition's own tree,
+  which misses its 320 ps budget by 26.7 ps (`runs/part-cts-2.rst`).
+- From an empty build, `make signoff` (commit 171a82c) and then
+  `make top-finish` (commit b606bbb) rebuilt both levels to the same final
+  netlists as this build (`runs/clean-1.rst`); the sign-offs and checks of
+  that build have not run, so `make signoff` has not run to its end.
+- The top's release run is not done, and release 1.0 is not made.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -89,20 +103,20 @@ What keeps the design open:
 | top placement, global-route overflow | 0 | 0 (placement-stage abstract) | `runs/top-place-8.rst` |
 | top placed WNS at SS | -47 ps or better | -306.3 ps with ideal clocks (scan inputs), misses | `runs/top-place-8.rst` |
 | top tree, clock pin to partition pins | 250 ps, within 15 ps | 240.2 to 244.9 ps at SS, spread 4.7 ps (16.8 ps at FF), placement estimate on the routed two-unit views | `runs/top-cts-6.rst` |
-| top static IR drop at SS, fed every 50 um on M9 | 2% share | 1.03% (6.50 mV), sign-off 6 on the final database | `runs/top-signoff-6.rst` |
-| top route | 0 overflow, 0 violations | 0 and 0 (route 6, commit 124e34e); the ECO's full route of its repaired placement 0 and 0 (commit f19136c); the slew stage's route 0 and 0 (commit 60facd1) | `runs/top-route-6.rst`, `runs/top-signoff-6.rst` |
-| top setup / hold, routed | 0 ps | final database, sign-off 6: setup and hold pass in both modes at SS, TT and FF, 0 slew pins (commit 60facd1) | `runs/top-signoff-6.rst` |
-| top sign-off | SIGNOFF PASS | run 6 on the final database: SIGNOFF PASS, 29 checks, setup +0.4 ps at SS and hold +0.1 ps at FF through the partition views (commit 60facd1) | `runs/top-signoff-6.rst` |
-| flat timing, insertion 570 ps, skew 85 ps | pass | final database: insertion 515.8 to 570.7 ps, skew 54.9 ps at SS; setup -49.0 ps at SS, hold -4.5 ps at FF; fails | `runs/top-signoff-6.rst` |
-| partition views against flat timing | 5 ps | final database, u_part4: inputs up to 72.3 ps optimistic for setup, outputs up to 47.0 ps optimistic for hold and 100.7 ps pessimistic for setup; fails | `runs/top-signoff-6.rst` |
-| scan shift through every chain | pass | partition: 4 chains shift their length (route 4's final netlist); top: 35 chains shift their length (final database) | `make check-scan-part`, `make check-scan-top`, `runs/top-signoff-6.rst` |
-| SLVT share and cell list, final netlists | 28% at most, listed cells | partition pass, SLVT 1.5% (1,102 of 73,921); top pass, SLVT 0.1% (43 of 51,172, final database) | `make check-cells`, `runs/top-signoff-6.rst` |
+| top static IR drop at SS, fed every 50 um on M9 | 2% share | 1.03% (6.50 mV), sign-off 8 on the final database | `runs/top-signoff-7.rst` |
+| top route | 0 overflow, 0 violations | 0 and 0 (route 6, commit 124e34e); the ECO's full route of its repaired placement 0 and 0 (commit f19136c); the slew stage's route 0 and 0 (commit 60facd1); the flat-timed ECO's route 0 and 0 (commit c562fc8) | `runs/top-route-6.rst`, `runs/top-signoff-6.rst`, `runs/top-signoff-7.rst` |
+| top setup / hold, routed | 0 ps | final database, sign-off 8: setup +8.3 ps at SS and hold +4.1 ps at FF through the partition views, passing in both modes at SS, TT and FF, 0 slew pins (commit b606bbb) | `runs/top-signoff-7.rst` |
+| top sign-off | SIGNOFF PASS | run 8 on the final database: SIGNOFF PASS, 29 checks (commit b606bbb); run 7 failed only in crossings, before the scan inputs' static entry | `runs/top-signoff-7.rst` |
+| flat timing, insertion 570 ps, skew 85 ps | pass | final database: setup +8.3 ps at SS and hold +4.1 ps at FF in functional mode, +176.0 ps and +4.1 ps in shift mode, PASS; insertion 515.8 to 570.7 ps (0.7 ps over 570, within the specification's 600), skew 54.9 ps at SS | `runs/top-signoff-7.rst` |
+| partition views against flat timing | 5 ps | database before the flat-timed ECO (same views), u_part4: inputs up to 72.3 ps optimistic for setup, outputs up to 47.0 ps optimistic for hold and 100.7 ps pessimistic for setup; fails | `runs/top-signoff-6.rst` |
+| scan shift through every chain | pass | partition: 4 chains shift their length (route 4's final netlist); top: 35 chains shift their length (final database, Icarus) | `make check-scan-part`, `make check-scan-top`, `runs/top-signoff-7.rst` |
+| SLVT share and cell list, final netlists | 28% at most, listed cells | partition pass, SLVT 1.5% (1,102 of 73,921); top pass, SLVT 0.1% (74 of 51,211, final database) | `make check-cells`, `runs/top-signoff-7.rst` |
 | no control output unknown after reset | pass | pass at both levels (CI) | `scripts/check_reset_x.sh` |
 
-Open: flat timing of the final top (setup -49.0 ps at SS, hold -4.5 ps at
-FF), the partition views' accuracy against flat timing, the partition's
-insertion (26.7 ps over its 320 ps) and five SRAMs clocked after their
-input flops, `make signoff` from a clean checkout, and release 1.0.
+Open: the partition views' accuracy against flat timing, the flat
+insertion 0.7 ps over the closure target, the partition's insertion
+(26.7 ps over its 320 ps) and five SRAMs clocked after their input flops,
+`make signoff` from a clean checkout to its end, and release 1.0.
 
 ## Known weaknesses
 
@@ -119,17 +133,15 @@ input flops, `make signoff` from a clean checkout, and release 1.0.
 - The top's placement leaves the north-row tap nets out of repair, so that
   repair buffers do not pull them into the middle channel; at the
   placement estimate they show 265 slew misses (`runs/top-place-8.rst`).
-- The scan inputs keep their 470 ps budget in functional mode, and flat
-  timing of the final top reads `scan_in[13]` into `u_part3` at -39.0 ps.
-  With `scan_en` at 0 no scan input reaches a register, so a false path
-  like the scan outputs' would hold, but it is not applied. The scan
-  outputs' false path sits in `flow/sdc/dcs_top_func_scan.sdc`, which
-  sign-off, flat timing and the hand-off read and the flow's stages do not,
-  so the flow still repairs those links.
+- The scan ports' functional-mode false paths sit in
+  `flow/sdc/dcs_top_func_scan.sdc`, which sign-off, flat timing, the
+  flat-timed ECO and the hand-off read and the earlier flow stages do not,
+  so those stages still repair the scan links at the port budget.
 - The partition's Liberty views differ from flat timing: each output arc
   holds the late table, derated again at the top, and the setup and hold
   arcs have no slew table (`runs/views-accuracy-1.rst`). The top's
-  boundary must be judged flat until they agree.
+  boundary must be judged flat until they agree; the flat-timed ECO and
+  `make flat-timing` do so (`runs/top-signoff-7.rst`).
 - The top ECO stage now routes the whole design again (about 55 minutes),
   after its incremental routes stalled (`runs/top-eco-1.rst`,
   `runs/top-eco-2.rst`). The full route moves long nets off the wires that
@@ -139,10 +151,21 @@ input flops, `make signoff` from a clean checkout, and release 1.0.
   fast view with early clock-to-output tables; it is sized from one path
   of route 5 and costs about 2,300 hold buffers at the top. On the final
   top the views read the outputs up to 47.0 ps optimistic for hold, and
-  flat timing misses hold by 4.5 ps behind `u_part6` (`runs/top-signoff-6.rst`).
+  flat timing missed hold by 4.5 ps behind `u_part6`
+  (`runs/top-signoff-6.rst`) until the flat-timed ECO put 24 more buffers
+  there (`runs/top-signoff-7.rst`).
 - The threshold-swap and slew stages after the top's ECO time the design
   through the partition's views, not flat, and the slew stage mends only
-  pins at the end of a two-pin wire, with one repeater each.
+  pins at the end of a two-pin wire, with one repeater each. The
+  flat-timed ECO after them edits top cells only, times functional mode
+  alone (shift mode is judged by `make flat-timing`), and keeps 8 ps of
+  setup and 4 ps of hold as its targets; its result in
+  `runs/top-signoff-7.rst` came from its steps run by hand; the stage as
+  committed, run in one piece from an empty build, gave the same final
+  netlist (`runs/clean-1.rst`).
+- The flat-timed ECO put 15 hold buffers on SI pins of top scan flops that
+  were under 4 ps at FF in functional mode; in functional mode those paths
+  carry no data, and in shift mode they had passed.
 - The partition's timing views carry no input slew limit and no slew table
   on their setup and hold arcs, so on route 5 the top's sign-off read the
   long reference taps at -86.0 ps where flat timing read -264.3 ps, and the
@@ -164,9 +187,10 @@ input flops, `make signoff` from a clean checkout, and release 1.0.
   top's repair on the guides saves its database and the routing stage lays
   the guides again in a new openroad run. CUGR starts one layer above the
   lowest layer named, so the top's global routes name M1.
-- `make signoff` has not been run from a clean checkout in one go. The
-  partition was built with `make THREADS=8 part-finish part-abstract` and
-  signed off by its own command.
+- `make signoff` has not been run from a clean checkout to its end. Its
+  build from an empty folder reproduced both levels' final netlists
+  (`runs/clean-1.rst`); the figures here come from the stages run one by
+  one, with the same scripts and `THREADS=8`.
 
 ## RTL freeze
 
@@ -211,9 +235,9 @@ HOME (commit c01662e).
 ## Building
 
     make part-finish part-abstract    # partition to GDS (through its ECO), LEF and Liberty views, into build/dcs_part
-    make top-finish                   # top to GDS (through top-route, top-eco, top-vt and top-drv), into build/dcs_top
+    make top-finish                   # top to GDS (through top-route, top-eco, top-vt, top-drv and top-flat), into build/dcs_top
     make ir-sources                   # the top's IR feed points from its grid, signoff/dcs_top.sources.toml
-    make signoff                      # both levels, sign-off and the project's own checks
+    make signoff                      # both levels, their sign-offs (SIGNOFF_JOBS=7 cores each) and the project's own checks, side by side
     make handoff                      # hand-off views of both routed levels into build/handoff, with MANIFEST
     make view-accuracy                # the partition's views against flat timing at u_part4's pins
     make part-image top-image         # runs/dcs_part_place.png, runs/dcs_top_place.png
@@ -228,9 +252,10 @@ missing, empty or older than its database.
 
 ## Release
 
-Release 1.0 is not made, because the design is not signed off: flat
-timing of the final top fails and no `make signoff` run from a clean
-checkout exists. The top's sign-off 6 (SIGNOFF PASS, recorded) was a
-normal run; the top has had no `--release` run. The partition's release
-run reads SIGNOFF PASS dcs_part with 29 checks under the release bars
+Release 1.0 is not made, because the design is not signed off: the
+partition views miss their accuracy limit, the flat insertion misses the
+closure target by 0.7 ps, and no `make signoff` run from a clean checkout
+has reached its end. The top's sign-off 8 (SIGNOFF PASS, recorded) was a normal run; the
+top has had no `--release` run. The partition's release run reads SIGNOFF
+PASS dcs_part with 29 checks under the release bars
 (`runs/part-release-1.rst`, commit 5c72504).
