@@ -229,8 +229,8 @@ deliberately bad input, which must fail), then the long ones in parallel
 with their logs in `build/ci/logs/`: the benches, coverage and mutants of
 both levels, the partition flow through global placement with its
 floorplan rules and early sign-off, and the top's synthesis with its early
-sign-off. It took 16 minutes on 15 cores on a clean clone with an empty
-HOME (commit c01662e).
+sign-off. It took 14 minutes on 15 cores on a clean clone with an empty
+HOME (commit b606bbb, 25 checks passed, with a sign-off run beside it).
 
 ## Building
 
