@@ -47,3 +47,37 @@ $(eval $(call view_rule,dcs_part,dcs_part_fast.lib,FF))
 part-abstract: $(foreach view,dcs_part.lef dcs_part_slow.lib dcs_part_typical.lib dcs_part_fast.lib,$(BUILD)/dcs_part/$(view))
 
 .PHONY: part-cts part-route part-eco part-vt part-finish part-gds part-abstract
+
+# view_table_rule(file, corner)
+# Views with slew tables, written into tables/ beside the scalar views, from
+# the same database and SPEF. The data transitions are the kit's own axis,
+# up to the 320 ps slew limit. VIEW_PART names another partition build.
+VIEW_PART ?= $(BUILD)/dcs_part
+VIEW_TABLES ?= $(VIEW_PART)/tables
+VIEW_SLEWS ?= 5 10 20 40 80 160 320
+VIEW_CLOCK_SLEWS ?= 5 10 20 40
+
+define view_table_rule
+$(VIEW_TABLES)/.$(2).stamp: FORCE | $(VIEW_PART)/6_final.odb
+	@$$(call stamp,$$@,$(VIEW_PART)/6_final.odb $(VIEW_PART)/6_final_$(2).spef $(SCRIPTS)/view_tables.tcl $(SCRIPTS)/view_merge.py $(SCRIPTS)/view_check.tcl $(SCRIPTS)/common.tcl $(SDC_DIR)/dcs_part_func.sdc,$(THREADS) $(VIEW_SLEWS) / $(VIEW_CLOCK_SLEWS))
+
+$(VIEW_TABLES)/$(1): $(VIEW_TABLES)/.$(2).stamp
+	@echo "== dcs_part: view $(1) with slew tables"
+	cd $(DCS_ROOT) && DCS_LEVEL=dcs_part DCS_IN=$(VIEW_PART)/6_final.odb DCS_SPEF=$(VIEW_PART)/6_final_$(2).spef \
+		DCS_OUT=$$@.new DCS_CORNER=$(2) DCS_VIEW_SLEWS="$(VIEW_SLEWS)" DCS_VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" \
+		$(OPENROAD) $(SCRIPTS)/view_tables.tcl 2>&1 | tee $(VIEW_TABLES)/$(basename $(1)).log
+	cd $(DCS_ROOT) && DCS_LEVEL=dcs_top DCS_ABSTRACT=$(VIEW_TABLES) DCS_CORNER=$(2) DCS_VIEW=$$@.new \
+		$(OPENROAD) $(SCRIPTS)/view_check.tcl 2>&1 | tee $(VIEW_TABLES)/$(basename $(1))_check.log
+	cd $(DCS_ROOT) && DCS_VIEW=$$@.new sta -no_init -no_splash -threads 1 -exit $(SCRIPTS)/view_check.tcl \
+		2>&1 | tee -a $(VIEW_TABLES)/$(basename $(1))_check.log
+	! grep -i -E "warning|error" $(VIEW_TABLES)/$(basename $(1))_check.log
+	mv $$@.new $$@
+endef
+
+$(eval $(call view_table_rule,dcs_part_slow.lib,SS))
+$(eval $(call view_table_rule,dcs_part_typical.lib,TT))
+$(eval $(call view_table_rule,dcs_part_fast.lib,FF))
+
+part-view-tables: $(foreach view,dcs_part_slow.lib dcs_part_typical.lib dcs_part_fast.lib,$(VIEW_TABLES)/$(view))
+
+.PHONY: part-view-tables
