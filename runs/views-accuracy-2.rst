@@ -204,14 +204,36 @@ but the top's BUFx2 behind the pin then takes 54.9 ps in the view and
 
 A view models the boundary net as a lumped load on a black-box arc, with
 the inside part as the pin's capacitance and inside the arc, while flat
-timing drives both parts of the net from the cell inside. Its load of
-18.5 fF at ``wire6455`` is the sum of the two parts. At ``res_rdata[7]``,
-though, it reads 3.6 fF where the two parts hold 6.8 and 0.65 fF, so how
-OpenSTA joins the partition's and the top's SPEF at the pin was not
-settled. At the inputs the same split shows at ``scan_in[0]``, whose first
-cell inside sits behind a long wire: the top's driver takes 83.6 ps in the
-view and 75.5 ps flat, into the same 22.3 fF. Every other input agrees
-within 0.8 ps.
+timing drives both parts of the net from the cell inside. ``report_dcalc``
+on the drivers inside shows both kinds of difference. The pi models below
+are in fF and kohm, from sta on the partition alone and from the flat
+run:
+
+=====================  =====================  ==========================  ==========================
+Output (driver)        Net inside, SPEF       Partition alone             Flat
+=====================  =====================  ==========================  ==========================
+ctl_busy (_4861_)      0.1 fF                 C2 0.02, R 0.06, C1 0.08    C2 1.03, R 1.10, C1 5.96
+ctl_done (place2266)   11.0 fF                C2 1.67, R 1.34, C1 9.30    C2 1.67, R 1.35, C1 10.36
+scan_out[2]            11.2 fF                C2 1.59, R 1.24, C1 9.59    C2 2.71, R 1.94, C1 15.74
+(wire6455)
+res_rdata[7]           6.8 fF, 4.3 fF of it   C2 1.01, R 0.81, C1 5.77    C2 0.94, R 0.72, C1 2.71
+(place5952)            coupling on the port
+=====================  =====================  ==========================  ==========================
+
+At ``ctl_busy``, ``ctl_done`` and ``scan_out[2]`` flat timing joins the
+two parts at the pin, and the flat load is the partition's net plus the
+top's. The view times the inside part into a lumped load at the port and
+the top part from the port, which splits the wire delay differently, and
+most so behind a long wire inside (``scan_out[2]``, +32.0 ps). At
+``res_rdata[7]`` the flat load of 3.65 fF is the partition's net without
+the 4.3 fF of coupling that its SPEF puts on the port node, with the top's
+0.65 fF and the load pin added. Flat timing thus loses the coupling on the
+partition's port nodes, while the partition's own timing and the view keep
+it. That extra load in the view is the likely cause of its -27.5 ps there.
+At the inputs the split shows at ``scan_in[0]``, whose first cell inside
+sits behind a long wire: the top's driver takes 83.6 ps in the view and
+75.5 ps flat, into the same 22.3 fF. Every other input agrees within 0.8
+ps.
 
 The top also adds the view's output pin capacitance, which
 ``write_timing_model`` sets to the net inside, to the load of the arc.
@@ -221,19 +243,21 @@ net, a variant with the output pin capacitance set to 0 was tried. It
 brought ``ctl_done`` to +3.9 ps and -1.8 ps but took the ``sol_*`` and
 ``res_*`` outputs to +16.2 and -20.0 ps, with 60 pin checks over the limit
 against 18. The pin capacitance was therefore left as the model writes it.
-Which of the two is right for these nets depends on how the flat side
-joins the net. A port buffer at each pin would keep the nets inside
-short, where the views agree, and a model that keeps the boundary nets'
-parasitics would not need the split.
+Neither setting can match flat timing everywhere while flat timing drops
+the coupling on the port nodes. A port buffer at each pin would keep the
+nets inside short, where the views agree, and a model that keeps the
+boundary nets' parasitics would not need the split.
 
 Run times
 ---------
 
-All runs used two threads for openroad and one for sta, one run at a time.
+All runs used two threads for openroad and one for sta. Until 11:30 UTC
+they ran one at a time, and after that at most two at a time.
 
 ==========================================  ===========  ===========
 Step                                        Time         Peak memory
 ==========================================  ===========  ===========
+three scalar models, derate test            1 min 48 s   1.4 GB
 view_accuracy flat_SS                       19 min 22 s  8.0 GB
 view_accuracy flat_FF                       17 min 57 s  8.2 GB
 view_accuracy view_SS, current view         1 min 28 s   0.9 GB
@@ -244,6 +268,8 @@ make part-view-tables, three corners        7 min 32 s   1.4 GB
 same, from the committed scripts            7 min 0 s    1.4 GB
 view_accuracy view_SS, new view             1 min 19 s   0.9 GB
 view_accuracy view_FF, new view             0 min 53 s   0.9 GB
+flat path reports, SS, four pins            8 min 22 s   8.1 GB
+flat report_dcalc, SS, four drivers         6 min 57 s   8.1 GB
 ==========================================  ===========  ===========
 
 Not done
@@ -252,7 +278,9 @@ Not done
 Only ``u_part4`` and the functional mode were compared, setup at SS and
 hold at FF. Setup at FF, hold at SS, the TT view and the shift mode were
 not compared with flat timing, although the TT view was written and read
-back. The flat side was traced at SS only. The new views are not used by
+back. The flat side was traced at SS only. Why flat timing drops the
+coupling on the partition's port nodes was not traced in the SPEF reader,
+and how much it moves the flat results elsewhere was not measured. The new views are not used by
 the top's flow or sign-off, and the top was not timed or repaired on
 them. The clock tree arcs are still the scalar model's, taken at an
 undriven clock. The clock slew axis rests on the 10.6 ps seen at one
