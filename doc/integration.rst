@@ -341,7 +341,21 @@ two units, route 6 final   ``make view-accuracy`` at ``u_part4``'s 516 pins:
                            (``ctl_busy``); its clock-to-output arcs are up to
                            100.7 ps pessimistic for setup (``ctl_busy``);
                            limit 5 ps, fails (``runs/top-signoff-6.rst``)
+two units, slew tables     ``make part-view-tables`` on the same database,
+(not handed off)           same pins: every input but ``scan_in[0]`` within
+                           0.8 ps; outputs up to 32.0 ps optimistic for
+                           setup (``scan_out[2]``) and 17.2 ps pessimistic
+                           for hold; fails (``runs/views-accuracy-2.rst``)
 =========================  ===================================================
+
+The hand-off views are the scalar ones that the top was built and signed
+off with. Their setup and hold checks are single values at a sharp input
+edge, and each output has only its late clock-to-output table, so at the
+top's FF corner hold at an output reads the late arrival. The views with
+slew tables (``build/dcs_part/tables/``) add tables over the data and clock
+transitions and an early clock-to-output arc, and agree with flat timing
+except where a long wire inside the partition meets the port. They are not
+used by the top's flow or sign-off and are not in the hand-off.
 
 What was run
 ------------
@@ -354,4 +368,16 @@ database of ``runs/top-signoff-7.rst``; the view comparison was run on the
 database before its flat-timed ECO (``runs/top-signoff-6.rst``), whose
 partition views are the same, and was not run again; the arrivals at the
 partition clock pins from the tree stages are placement estimates. Flat
-timing passes; the view comparison fails its 5 ps limit and is open.
+timing passes; the view comparison fails its 5 ps limit and is open. The
+views with slew tables were compared at ``u_part4`` alone, in functional
+mode, setup at SS and hold at FF.
+
+Flat timing reads each partition's SPEF under its instance. At
+``res_rdata[7]`` it was seen to lose the 4.3 fF of coupling capacitance that
+the partition's SPEF puts on the port node (``runs/views-accuracy-2.rst``),
+and the other port nodes were not traced. A count over the
+partition's SS SPEF finds coupling on 135 of its 517 port nodes, over
+0.5 fF at nine and at most 4.3 fF, all of them ``res_rdata`` outputs and
+``scan_out[0]``. In flat timing at SS the setup slack through every timed
+one of these pins is +347.4 ps or more, so the lost load changes no result
+here; ``scan_out[0]`` is not timed in functional mode.

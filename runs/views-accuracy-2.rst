@@ -248,11 +248,33 @@ the coupling on the port nodes. A port buffer at each pin would keep the
 nets inside short, where the views agree, and a model that keeps the
 boundary nets' parasitics would not need the split.
 
+Port coupling in flat timing
+----------------------------
+
+A count over the partition's SS SPEF finds coupling capacitance on 135 of
+its 517 port nodes. It is over 0.5 fF at nine of them, all outputs:
+``res_rdata[7]`` (4.3 fF), ``res_rdata[40]`` (3.8 fF), ``res_rdata[5]``
+(2.6 fF), ``res_rdata[63]`` (1.8 fF), ``scan_out[0]`` (1.5 fF) and
+``res_rdata[32]``, ``[58]``, ``[34]`` and ``[20]`` (0.8 to 0.9 fF). Each
+coupling line appears in both nets' sections, and the count halves the sum.
+
+To bound what the lost coupling can cost, the flat top was loaded at SS in
+functional mode as ``scripts/flat_timing.tcl`` loads it (the script's
+reading steps, followed by ``find_timing_paths -through`` each of these
+pins on all eight partitions, in one sta run of 9 minutes). The worst
+setup slack through the 64 ``res_rdata`` pins is +347.4 ps
+(``u_part2/res_rdata[32]``), and the worst hold slack at SS +42.1 ps.
+``scan_out[0]`` is not timed in functional mode. A few femtofarads more on
+these outputs can only delay them, which helps hold, and cannot take
+347 ps of setup, so the loss does not change a verdict on this database.
+Why the reader drops the coupling was not traced.
+
 Run times
 ---------
 
-All runs used two threads for openroad and one for sta. Until 11:30 UTC
-they ran one at a time, and after that at most two at a time.
+All runs used two threads for openroad and one for sta. They ran one at
+a time while a sign-off shared the machine, and at most two at a time
+after it.
 
 ==========================================  ===========  ===========
 Step                                        Time         Peak memory

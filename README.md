@@ -21,16 +21,19 @@ is in `runs/dcs_part_route.png` (`runs/part-route-4.rst`).
 
 ## Status
 
-The design is not signed off. The partition is: its sign-off reads
-SIGNOFF PASS dcs_part with 29 checks passed (`runs/part-signoff-7.rst`).
-The top's sign-off on its final database reads
-SIGNOFF PASS dcs_top with 29 checks passed (sign-off 8,
-`runs/top-signoff-7.rst`, commit b606bbb), and the project's flat timing
-of the same database now passes in both modes at SS and FF. Still open:
-the partition's timing views miss their accuracy limit against flat
-timing, the flat clock insertion is 0.7 ps over the closure target,
-`make signoff` has not yet run from a clean checkout to its end, and
-release 1.0 is not made.
+Both levels pass sign-off, but the design is not signed off against
+every closure target, because three of them stay open in
+`signoff/pending`: the partition views' accuracy against flat timing, the
+flat clock insertion (0.7 ps over 570 ps) and the partition's tree budget.
+
+The build from an empty folder ends in SIGNOFF PASS dcs_part (28 checks)
+and SIGNOFF PASS dcs_top (29 checks), and every project check passes on it,
+flat timing included (`runs/closure-1.rst`, `make signoff` at commit
+7510a3a). Its stages were built by two earlier make runs in the same
+folder, so no single `make signoff` has gone from an empty folder to the
+verdicts. The recorded sign-offs of the stage-by-stage build give the same
+figures (`runs/part-signoff-7.rst`, and sign-off 8 in
+`runs/top-signoff-7.rst`).
 
 The partition was synthesized at two units (68,298 cells), placed in its
 frozen 132.192 x 181.440 um outline with its pins in one planned order,
@@ -73,16 +76,19 @@ What keeps the design open:
   47.0 ps optimistic for hold against flat timing (`make view-accuracy`
   on the database before the flat-timed ECO, limit 5 ps,
   `runs/top-signoff-6.rst`). The boundary passes only because the top's
-  last stage times it flat.
+  last stage times it flat. Views with slew tables and early
+  clock-to-output arcs (`make part-view-tables`) bring every input but one
+  within 0.8 ps, and leave outputs behind a long wire inside the partition
+  up to 32.0 ps off (`runs/views-accuracy-2.rst`); the top does not use
+  them yet.
 - Flat clock insertion is 515.8 to 570.7 ps at SS: within the
   specification's 600 ps, but 0.7 ps over the closure target of 570 ps.
   The latest sinks are inside `u_part5`, on the partition's own tree,
-  which misses its 320 ps budget by 26.7 ps (`runs/part-cts-2.rst`).
-- From an empty build, `make signoff` (commit 171a82c) and then
-  `make top-finish` (commit b606bbb) rebuilt both levels to the same final
-  netlists as this build (`runs/clean-1.rst`); the sign-offs and checks of
-  that build have not run, so `make signoff` has not run to its end.
-- The top's release run is not done, and release 1.0 is not made.
+  which misses its 320 ps budget by 26.7 ps at the flops, and five SRAMs
+  are clocked after their input flops (`runs/part-cts-2.rst`). Three top
+  trees and three partition trees were built for these targets.
+- The build from an empty folder took three make runs
+  (`runs/clean-1.rst`, `runs/closure-1.rst`).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -98,7 +104,7 @@ What keeps the design open:
 | partition placed WNS at SS, no tree | -47 ps or better | +40.9 ps after global route | `runs/part-place-4.rst` |
 | partition tree, pin to every sink at SS | 320 ps at most, flops within 50 ps, SRAMs 0 to 20 ps ahead of their flops | flops 313.5 to 346.7 ps (33.2 ps), SRAMs -7.6 to +12.7 ps against their flops, misses | `runs/part-cts-2.rst` |
 | partition setup / hold, final database | 0 ps | +11.0 ps at SS / +9.1 ps at FF | `runs/part-route-4.rst` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (commit bfe9a0e) | `runs/part-signoff-7.rst` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (commit bfe9a0e); from the empty build, SIGNOFF PASS, 28 checks, lock not applicable there (commit 7510a3a) | `runs/part-signoff-7.rst`, `runs/closure-1.rst` |
 | top die | 300,000 um2, aspect 1.3 to 1.5, channels 12 um | 597.696 x 459.240 um (274,486 um2, 1.301), channels 12 um | `runs/top-place-8.rst` |
 | top placement, global-route overflow | 0 | 0 (placement-stage abstract) | `runs/top-place-8.rst` |
 | top placed WNS at SS | -47 ps or better | -306.3 ps with ideal clocks (scan inputs), misses | `runs/top-place-8.rst` |
@@ -106,17 +112,17 @@ What keeps the design open:
 | top static IR drop at SS, fed every 50 um on M9 | 2% share | 1.03% (6.50 mV), sign-off 8 on the final database | `runs/top-signoff-7.rst` |
 | top route | 0 overflow, 0 violations | 0 and 0 (route 6, commit 124e34e); the ECO's full route of its repaired placement 0 and 0 (commit f19136c); the slew stage's route 0 and 0 (commit 60facd1); the flat-timed ECO's route 0 and 0 (commit c562fc8) | `runs/top-route-6.rst`, `runs/top-signoff-6.rst`, `runs/top-signoff-7.rst` |
 | top setup / hold, routed | 0 ps | final database, sign-off 8: setup +8.3 ps at SS and hold +4.1 ps at FF through the partition views, passing in both modes at SS, TT and FF, 0 slew pins (commit b606bbb) | `runs/top-signoff-7.rst` |
-| top sign-off | SIGNOFF PASS | run 8 on the final database: SIGNOFF PASS, 29 checks (commit b606bbb); run 7 failed only in crossings, before the scan inputs' static entry | `runs/top-signoff-7.rst` |
+| top sign-off | SIGNOFF PASS | run 8 on the final database: SIGNOFF PASS, 29 checks (commit b606bbb); run 7 failed only in crossings, before the scan inputs' static entry; from the empty build, SIGNOFF PASS, 29 checks, the same figures (commit 7510a3a) | `runs/top-signoff-7.rst`, `runs/closure-1.rst` |
 | flat timing, insertion 570 ps, skew 85 ps | pass | final database: setup +8.3 ps at SS and hold +4.1 ps at FF in functional mode, +176.0 ps and +4.1 ps in shift mode, PASS; insertion 515.8 to 570.7 ps (0.7 ps over 570, within the specification's 600), skew 54.9 ps at SS | `runs/top-signoff-7.rst` |
-| partition views against flat timing | 5 ps | database before the flat-timed ECO (same views), u_part4: inputs up to 72.3 ps optimistic for setup, outputs up to 47.0 ps optimistic for hold and 100.7 ps pessimistic for setup; fails | `runs/top-signoff-6.rst` |
+| partition views against flat timing | 5 ps | database before the flat-timed ECO (same views), u_part4: inputs up to 72.3 ps optimistic for setup, outputs up to 47.0 ps optimistic for hold and 100.7 ps pessimistic for setup; fails. Views with slew tables, not used by the top: inputs within 0.8 ps but for `scan_in[0]`, outputs up to 32.0 ps optimistic for setup and 17.2 ps pessimistic for hold; fails | `runs/top-signoff-6.rst`, `runs/views-accuracy-2.rst` |
 | scan shift through every chain | pass | partition: 4 chains shift their length (route 4's final netlist); top: 35 chains shift their length (final database, Icarus) | `make check-scan-part`, `make check-scan-top`, `runs/top-signoff-7.rst` |
 | SLVT share and cell list, final netlists | 28% at most, listed cells | partition pass, SLVT 1.5% (1,102 of 73,921); top pass, SLVT 0.1% (74 of 51,211, final database) | `make check-cells`, `runs/top-signoff-7.rst` |
 | no control output unknown after reset | pass | pass at both levels (CI) | `scripts/check_reset_x.sh` |
 
-Open: the partition views' accuracy against flat timing, the flat
-insertion 0.7 ps over the closure target, the partition's insertion
-(26.7 ps over its 320 ps) and five SRAMs clocked after their input flops,
-`make signoff` from a clean checkout to its end, and release 1.0.
+Open (`signoff/pending`): the partition views' accuracy against flat
+timing, the flat insertion 0.7 ps over the closure target, and the
+partition's insertion (26.7 ps over its 320 ps) with five SRAMs clocked
+after their input flops.
 
 ## Known weaknesses
 
@@ -138,8 +144,11 @@ insertion 0.7 ps over the closure target, the partition's insertion
   flat-timed ECO and the hand-off read and the earlier flow stages do not,
   so those stages still repair the scan links at the port budget.
 - The partition's Liberty views differ from flat timing: each output arc
-  holds the late table, derated again at the top, and the setup and hold
-  arcs have no slew table (`runs/views-accuracy-1.rst`). The top's
+  holds the late table only, and the setup and hold arcs have no slew
+  table and no derate (`runs/views-accuracy-1.rst`). The earlier reading
+  that the output arcs are derated twice was wrong: `write_timing_model`
+  writes no derate, and the top derates them once
+  (`runs/views-accuracy-2.rst`). The top's
   boundary must be judged flat until they agree; the flat-timed ECO and
   `make flat-timing` do so (`runs/top-signoff-7.rst`).
 - The top ECO stage now routes the whole design again (about 55 minutes),
@@ -187,10 +196,18 @@ insertion 0.7 ps over the closure target, the partition's insertion
   top's repair on the guides saves its database and the routing stage lays
   the guides again in a new openroad run. CUGR starts one layer above the
   lowest layer named, so the top's global routes name M1.
-- `make signoff` has not been run from a clean checkout to its end. Its
-  build from an empty folder reproduced both levels' final netlists
-  (`runs/clean-1.rst`); the figures here come from the stages run one by
-  one, with the same scripts and `THREADS=8`.
+- No single `make signoff` has gone from an empty folder to the verdicts.
+  The empty build was made by `make signoff` at 171a82c (stopped in the
+  top's final stage), `make top-finish` at b606bbb and `make signoff` at
+  7510a3a, which ran only the sign-offs and checks (`runs/clean-1.rst`,
+  `runs/closure-1.rst`). One run should take about 6 to 7 hours.
+- Flat timing was seen to lose the coupling capacitance that the
+  partition's SPEF puts on a port node (4.3 fF at `res_rdata[7]`,
+  `runs/views-accuracy-2.rst`). The partition's SS SPEF has such coupling
+  on 135 of its 517 port nodes, over 0.5 fF at nine outputs, whose flat
+  setup slack at SS is +347.4 ps or more; the cause was not traced.
+- The sign-off's DRC deck runs on a sample of the top's windows (552 of
+  2,760 in `runs/closure-1.rst`), as the tool chooses.
 
 ## RTL freeze
 
@@ -219,6 +236,25 @@ The project needs the installed OpenROAD, OpenROAD-flow-scripts, Yosys with
 machine's `signoff` command, which is the project's sign-off. Only SIGNOFF PASS
 counts as signed off.
 
+## Getting started
+
+On a machine with the tools above, install the few packages that the tests
+add (as root), clone the repository and run the test command:
+
+    apt-get install -y make tcl git python3-numpy python3-pytest
+    git clone REPOSITORY plecotus-dcs
+    cd plecotus-dcs
+    bash scripts/ci_test.sh
+
+A stage's target then builds that stage and every stage before it, for
+example the partition's synthesis into `build/dcs_part`:
+
+    make part-synth
+
+The build of both levels needs about 25 GB of disk and up to 20 GB of
+memory in a sign-off. Make `build` a link to a folder on a large disk
+before the first `make` if the checkout's disk is small.
+
 ## Test command
 
     bash scripts/ci_test.sh
@@ -240,6 +276,7 @@ HOME (commit b606bbb, 25 checks passed, with a sign-off run beside it).
     make signoff                      # both levels, their sign-offs (SIGNOFF_JOBS=7 cores each) and the project's own checks, side by side
     make handoff                      # hand-off views of both routed levels into build/handoff, with MANIFEST
     make view-accuracy                # the partition's views against flat timing at u_part4's pins
+    make part-view-tables             # partition views with slew tables into build/dcs_part/tables (not handed off)
     make part-image top-image         # runs/dcs_part_place.png, runs/dcs_top_place.png
     make part-route-image top-route-image  # runs/dcs_part_route.png, runs/dcs_top_route.png (KLayout's Python)
 
@@ -252,10 +289,7 @@ missing, empty or older than its database.
 
 ## Release
 
-Release 1.0 is not made, because the design is not signed off: the
-partition views miss their accuracy limit, the flat insertion misses the
-closure target by 0.7 ps, and no `make signoff` run from a clean checkout
-has reached its end. The top's sign-off 8 (SIGNOFF PASS, recorded) was a normal run; the
-top has had no `--release` run. The partition's release run reads SIGNOFF
-PASS dcs_part with 29 checks under the release bars
-(`runs/part-release-1.rst`, commit 5c72504).
+Release 1.0 is not made yet. Its release runs, under the release bars and
+with the locked limits compared, follow the build from an empty folder
+(`runs/closure-1.rst`). The partition's earlier release run read SIGNOFF
+PASS dcs_part with 29 checks (`runs/part-release-1.rst`, commit 5c72504).
