@@ -33,7 +33,8 @@ flat timing included (`runs/closure-1.rst`, `make signoff` at commit
 folder, so no single `make signoff` has gone from an empty folder to the
 verdicts. The recorded sign-offs of the stage-by-stage build give the same
 figures (`runs/part-signoff-7.rst`, and sign-off 8 in
-`runs/top-signoff-7.rst`).
+`runs/top-signoff-7.rst`). Release 1.0 (`v1.0`) was made from this build,
+and both levels pass under the release bars (`runs/release-1.rst`).
 
 The partition was synthesized at two units (68,298 cells), placed in its
 frozen 132.192 x 181.440 um outline with its pins in one planned order,
@@ -246,10 +247,11 @@ add (as root), clone the repository and run the test command:
     cd plecotus-dcs
     bash scripts/ci_test.sh
 
-A stage's target then builds that stage and every stage before it, for
-example the partition's synthesis into `build/dcs_part`:
+The test command synthesizes the partition into `build/dcs_part`. A
+stage's target builds that stage and every stage before it that is out of
+date, for example the partition's floorplan (about 10 seconds):
 
-    make part-synth
+    make part-floorplan
 
 The build of both levels needs about 25 GB of disk and up to 20 GB of
 memory in a sign-off. Make `build` a link to a folder on a large disk
@@ -265,8 +267,8 @@ deliberately bad input, which must fail), then the long ones in parallel
 with their logs in `build/ci/logs/`: the benches, coverage and mutants of
 both levels, the partition flow through global placement with its
 floorplan rules and early sign-off, and the top's synthesis with its early
-sign-off. It took 14 minutes on 15 cores on a clean clone with an empty
-HOME (commit b606bbb, 25 checks passed, with a sign-off run beside it).
+sign-off. It took 15 minutes on 15 cores on a fresh clone with an empty
+HOME (commit 82bcc4d, 25 checks passed, with a sign-off run beside it).
 
 ## Building
 
@@ -289,7 +291,21 @@ missing, empty or older than its database.
 
 ## Release
 
-Release 1.0 is not made yet. Its release runs, under the release bars and
-with the locked limits compared, follow the build from an empty folder
-(`runs/closure-1.rst`). The partition's earlier release run read SIGNOFF
-PASS dcs_part with 29 checks (`runs/part-release-1.rst`, commit 5c72504).
+Release 1.0 is tagged `v1.0`. Its figures come from `make signoff` at
+commit 7510a3a on the build from an empty folder (`runs/closure-1.rst`),
+which gave SIGNOFF PASS dcs_part and SIGNOFF PASS dcs_top. Under the
+release bars, on the same databases and with the locked limits compared,
+the partition reads SIGNOFF PASS dcs_part with 29 checks and the top
+SIGNOFF PASS dcs_top with 30 checks (`runs/release-1.rst`, commit
+742ae1d). From 7510a3a to the tag only documents, records,
+`signoff/pending` and the new `make part-view-tables` target changed. No
+stage of `make signoff` uses the new target, and sign-off consults the
+pending list only for a check that fails.
+
+The design is released but not signed off against every closure target.
+Three targets stay open in `signoff/pending` with their best figures and
+causes: the partition views' accuracy against flat timing, the flat clock
+insertion (570.7 ps against 570 ps) and the partition's tree budget. The
+hand-off carries the scalar partition views that the top was built and
+signed off with, and `doc/integration.rst` gives their error against flat
+timing.
