@@ -269,6 +269,34 @@ these outputs can only delay them, which helps hold, and cannot take
 347 ps of setup, so the loss does not change a verdict on this database.
 Why the reader drops the coupling was not traced.
 
+Top sign-off on the new views
+-----------------------------
+
+To see what a switch to these views would ask of the top, the top's
+sign-off timing was run on them alone, on the databases of the build from
+an empty folder (``runs/closure-1.rst``). ``make part-view-tables`` was
+run there first (``THREADS=8``), and its three views are byte for byte
+those of the two-thread run above. In a scratch copy of
+``signoff/dcs_top.toml`` that named the new views, and was not committed::
+
+   signoff run signoff/dcs_top.toml --only slack --out build/signoff/dcs_top_tables -j 7 -v
+
+The check fails on hold at FF in both modes, after 963 s::
+
+   FAIL  slack        28 of 30 items passed, 963 s
+           fail hold/func/FF: -0.001069 ns (at least 0), ref_data[212] to u_part0/ref_data[212]; 33 of 10974 endpoints miss, by 0.01339 ns in all
+
+Setup is unchanged at +8.3 ps at SS, and hold reads +11.4 ps at SS and
++9.5 ps at TT. The misses are reference taps from the top's ports into
+``u_part0``, with the new view's hold time of 147.0 ps at the pin. Flat
+timing passes them, because its port budgets count from a mean clock
+arrival that includes the partitions' own registers, 10.2 ps later at FF on this database
+than the mean over the top's registers that the views leave. The scalar
+views passed them with a hold time of 125.1 ps (rise) and 132.5 ps (fall)
+at ``ref_data[212]``, taken at a sharp edge. A switch to the new views
+therefore needs hold repair on about 33 tap nets at the top, which the
+flat-timed ECO does not make, since flat timing does not see the miss.
+
 Run times
 ---------
 

@@ -207,6 +207,11 @@ after their input flops.
   `runs/views-accuracy-2.rst`). The partition's SS SPEF has such coupling
   on 135 of its 517 port nodes, over 0.5 fF at nine outputs, whose flat
   setup slack at SS is +347.4 ps or more; the cause was not traced.
+- On the views with slew tables, the top's sign-off timing reads hold
+  -1.1 ps at FF on 33 reference taps into `u_part0`, with setup unchanged
+  (`runs/views-accuracy-2.rst`). Flat timing passes these taps, because
+  its port budgets count from a mean clock arrival 10.2 ps later, so the
+  released top passes them in sign-off only through the scalar views.
 - The sign-off's DRC deck runs on a sample of the top's windows (552 of
   2,760 in `runs/closure-1.rst`), as the tool chooses.
 
