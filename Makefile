@@ -8,9 +8,13 @@ DCS_ROOT  := $(abspath .)
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     := $(DCS_ROOT)/build
 THREADS   ?= 8
+# The detailed router's threads: a speed setting, since the router wrote the
+# same routes on 8 and on 14 (runs/flow-speed-1.rst); see
+# dcs_route_threads in flow/scripts/common.tcl.
+ROUTE_THREADS ?= 14
 
 export TMPDIR := /tmp
-export DCS_ROOT FLOW_HOME THREADS
+export DCS_ROOT FLOW_HOME THREADS ROUTE_THREADS
 
 # kit and constraints
 # Until the cell list and the project SDC exist, the flow runs on the copies
@@ -188,20 +192,30 @@ ci-flow:
 	@echo "== ci-flow: passed"
 
 # Rebuild both levels from the sources, then run the sign-off and the
-# project's own checks. The partition's sign-off starts as soon as its views
-# are written and runs beside the top's stages; the top's sign-off and the
-# project's checks run side by side once the top is finished. Every step
-# runs (make -k), and the target fails if any failed. Each sign-off uses
-# SIGNOFF_JOBS cores, and its log is build/signoff/LEVEL.log.
+# project's own checks. Every step runs (make -k), and the target fails if
+# any failed. The work is laid out so that the top's stages and its
+# sign-off are never kept waiting:
+#   - while the top's stages run, the partition's sign-off (SIGNOFF_PART_JOBS
+#     cores) and then the partition's checks;
+#   - once the top is finished, the top's sign-off (SIGNOFF_TOP_JOBS cores),
+#     the top's scan check (one core) and the other top checks, whose flat
+#     timing runs on FLAT_THREADS.
+# Each sign-off's log is build/signoff/LEVEL.log. SIGNOFF_JOBS sets both
+# sign-offs when they are run on their own.
 SIGNOFF_JOBS ?= 7
-SIGNOFF_CHECKS = check-reset-x check-scan-part check-scan-top check-cells part-check top-check flat-timing
+SIGNOFF_PART_JOBS ?= $(SIGNOFF_JOBS)
+SIGNOFF_TOP_JOBS ?= 10
+PART_CHECKS = check-reset-x check-scan-part part-check check-cells-part
+TOP_CHECKS = top-check check-cells-top flat-timing
+SIGNOFF_CHECKS = $(PART_CHECKS) check-scan-top $(TOP_CHECKS)
 
 signoff:
-	$(MAKE) --no-print-directory -k -j 3 signoff-part signoff-top signoff-checks
+	$(MAKE) --no-print-directory -k -j 4 signoff-part-then-checks signoff-top-wide \
+		signoff-top-scan signoff-top-checks
 
 signoff-part: part-finish part-abstract
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/dcs_part.toml --out $(BUILD)/signoff/dcs_part -j $(SIGNOFF_JOBS) \
+	signoff run signoff/dcs_part.toml --out $(BUILD)/signoff/dcs_part -j $(SIGNOFF_PART_JOBS) \
 		2>&1 | tee $(BUILD)/signoff/dcs_part.log
 
 signoff-top: part-finish part-abstract top-finish
@@ -209,14 +223,33 @@ signoff-top: part-finish part-abstract top-finish
 	signoff run signoff/dcs_top.toml --out $(BUILD)/signoff/dcs_top -j $(SIGNOFF_JOBS) \
 		2>&1 | tee $(BUILD)/signoff/dcs_top.log
 
-# The checks run one after another, each whether or not the one before passed.
+# the parts of make signoff; each runs its steps one after another, each
+# whether or not the one before passed
+signoff-part-then-checks: part-finish part-abstract
+	status=0; $(MAKE) --no-print-directory signoff-part || status=1; \
+	for check in $(PART_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+signoff-top-wide: part-finish part-abstract top-finish
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)
+
+signoff-top-scan: part-finish part-abstract top-finish
+	$(MAKE) --no-print-directory check-scan-top
+
+signoff-top-checks: part-finish part-abstract top-finish
+	status=0; \
+	for check in $(TOP_CHECKS); do $(MAKE) --no-print-directory $$check FLAT_THREADS=4 || status=1; done; \
+	exit $$status
+
+# every project check, one after another
 signoff-checks: part-finish part-abstract top-finish
 	status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-.PHONY: signoff-part signoff-top signoff-checks
+.PHONY: signoff-part signoff-top signoff-checks signoff-part-then-checks signoff-top-wide \
+	signoff-top-scan signoff-top-checks
 
 # ---------------------------------------------------------------------------
 # pictures

@@ -9,7 +9,8 @@ SCAN_TOP_DESIGN  ?= $(firstword $(wildcard $(BUILD)/dcs_top/6_final.v) $(BUILD)/
 FLAT_MODES   = func shift
 FLAT_CORNERS = SS FF
 
-.PHONY: check-reset-x check-scan-part check-scan-top flat-timing check-cells
+.PHONY: check-reset-x check-scan-part check-scan-top flat-timing check-cells check-cells-part \
+	check-cells-top
 
 check-reset-x:
 	mkdir -p $(CHECK_DIR)
@@ -26,7 +27,10 @@ check-scan-top:
 	cd $(DCS_ROOT) && DCS_CHECK_DIR=$(CHECK_DIR) bash scripts/check_scan.sh top $(SCAN_TOP_DESIGN) \
 		$(SCAN_PART_DESIGN) 2>&1 | tee $(CHECK_DIR)/scan_top.log
 
-# Each mode and corner is timed in a run of sta of its own, as in sign-off.
+# Each mode and corner is timed in a run of sta of its own, as in sign-off,
+# on FLAT_THREADS threads.
+FLAT_THREADS ?= $(THREADS)
+
 flat-timing:
 	mkdir -p $(CHECK_DIR)/flat_timing
 	cd $(DCS_ROOT) && status=0; \
@@ -34,7 +38,7 @@ flat-timing:
 		for corner in $(FLAT_CORNERS); do \
 			run=top_$${mode}_$$corner; \
 			DCS_MODE=$$mode DCS_CORNER=$$corner DCS_FLAT_DIR=$(CHECK_DIR)/flat_timing/$$run \
-				timeout 3600 sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+				timeout 3600 sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
 				2>&1 | tee $(CHECK_DIR)/flat_timing/$$run.log || status=1; \
 		done; \
 	done; \
@@ -42,14 +46,17 @@ flat-timing:
 	exit $$status
 
 # SLVT share and the cell list, on each level's final netlist
-check-cells: $(BUILD)/kit/dont_use.txt
+check-cells: check-cells-part check-cells-top
+
+check-cells-part: $(BUILD)/kit/dont_use.txt
 	mkdir -p $(CHECK_DIR)
-	cd $(DCS_ROOT) && status=0; \
-	python3 scripts/check_cells.py --allowed $(BUILD)/kit/allowed.txt $(BUILD)/dcs_part/6_final.v \
-		2>&1 | tee $(CHECK_DIR)/cells_part.log || status=1; \
-	python3 scripts/check_cells.py --allowed $(BUILD)/kit/allowed.txt --macro dcs_part $(BUILD)/dcs_top/6_final.v \
-		2>&1 | tee $(CHECK_DIR)/cells_top.log || status=1; \
-	exit $$status
+	cd $(DCS_ROOT) && python3 scripts/check_cells.py --allowed $(BUILD)/kit/allowed.txt \
+		$(BUILD)/dcs_part/6_final.v 2>&1 | tee $(CHECK_DIR)/cells_part.log
+
+check-cells-top: $(BUILD)/kit/dont_use.txt
+	mkdir -p $(CHECK_DIR)
+	cd $(DCS_ROOT) && python3 scripts/check_cells.py --allowed $(BUILD)/kit/allowed.txt --macro dcs_part \
+		$(BUILD)/dcs_top/6_final.v 2>&1 | tee $(CHECK_DIR)/cells_top.log
 
 # Partition views against flat timing at every partition pin, setup at SS
 # and hold at FF. VIEW_BUILD holds dcs_part and dcs_top, this build's by

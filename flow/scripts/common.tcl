@@ -10,6 +10,18 @@ set ::dcs_abstract [expr {[info exists ::env(DCS_ABSTRACT)] ? $::env(DCS_ABSTRAC
 
 set_thread_count $::env(THREADS)
 
+# The detailed router's thread count in the top's stages
+# The router wrote the same routes on 8 and on 14 threads from the same top
+# database (runs/flow-speed-1.rst), so its count is a speed setting and not
+# a stage setting: ROUTE_THREADS (make's, 14 by default), or 8 without it.
+# The stage stamps leave it out. The partition's stages route on THREADS.
+proc dcs_route_threads {} {
+  if {[info exists ::env(ROUTE_THREADS)] && $::env(ROUTE_THREADS) ne ""} {
+    return $::env(ROUTE_THREADS)
+  }
+  return 8
+}
+
 # Liberty notes of the kit's views
 suppress_message STA 1212
 suppress_message STA 1171

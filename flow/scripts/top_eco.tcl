@@ -58,7 +58,7 @@ if {[info exists ::env(DCS_ECO_ROUTE)]} {
   # route in detail, as the routing stage does
   set drc_file $report_dir/${stage}_drc.rpt
   file delete $drc_file
-  set_thread_count 8
+  set_thread_count [dcs_route_threads]
   detailed_route -output_drc $drc_file -verbose 1 -drc_report_iter_step 1 -droute_end_iter 5
   if {![design_is_routed]} {
     utl::error FLW 117 "the design has unrouted nets"

@@ -77,16 +77,32 @@ set sta_threads [expr {min(4, $::env(THREADS))}]
 
 # Run top_flat_find.tcl for one task and corner; its lines go to the log,
 # and the worst paths of the corner to a report of the same name.
-proc find {tag task corner netlist spef edits_in edits_out {vt_only 0}} {
+# A flat run goes in the background (find_start) and is waited for
+# (find_wait), so that the runs that only check can overlap the next steps;
+# find does both. Each run writes its exit status to a file of its own.
+proc find_start {tag task corner netlist spef edits_in edits_out {vt_only 0}} {
   set log $::report_dir/${::stage}_${tag}_${task}_$corner.log
-  set failed [catch {
-    exec env DCS_FLAT_TASK=$task DCS_FLAT_CORNER=$corner DCS_FLAT_TOP_V=$netlist \
-      DCS_FLAT_VT_ONLY=$vt_only DCS_FLAT_REPORT=[file rootname $log].rpt \
-      DCS_FLAT_TOP_SPEF=$spef DCS_FLAT_PART_V=$::part_dir/6_final.v \
-      DCS_FLAT_PART_SPEF=$::part_dir/6_final_$corner.spef DCS_FLAT_EDITS_IN=$edits_in \
-      DCS_FLAT_EDITS_OUT=$edits_out \
-      sta -no_init -no_splash -threads $::sta_threads -exit $::find_script > $log 2>@1
-  } message]
+  set status $log.status
+  file delete $status
+  set command [list env DCS_FLAT_TASK=$task DCS_FLAT_CORNER=$corner DCS_FLAT_TOP_V=$netlist \
+    DCS_FLAT_VT_ONLY=$vt_only DCS_FLAT_REPORT=[file rootname $log].rpt \
+    DCS_FLAT_TOP_SPEF=$spef DCS_FLAT_PART_V=$::part_dir/6_final.v \
+    DCS_FLAT_PART_SPEF=$::part_dir/6_final_$corner.spef DCS_FLAT_EDITS_IN=$edits_in \
+    DCS_FLAT_EDITS_OUT=$edits_out \
+    sta -no_init -no_splash -threads $::sta_threads -exit $::find_script]
+  exec sh -c {"$@" > "$0" 2>&1; echo $? > "$0.status"} $log {*}$command &
+  return [list $task $corner $log]
+}
+
+proc find_wait {run} {
+  lassign $run task corner log
+  set status $log.status
+  while {![file exists $status] || [file size $status] == 0} {
+    after 2000
+  }
+  set fh [open $status]
+  set code [string trim [read $fh]]
+  close $fh
   set fh [open $log]
   set text [read $fh]
   close $fh
@@ -95,9 +111,13 @@ proc find {tag task corner netlist spef edits_in edits_out {vt_only 0}} {
       puts $line
     }
   }
-  if {$failed} {
-    utl::error FLW 150 "flat $task run at $corner failed: $message (see $log)"
+  if {$code ne "0"} {
+    utl::error FLW 150 "flat $task run at $corner failed with exit status $code (see $log)"
   }
+}
+
+proc find {args} {
+  find_wait [find_start {*}$args]
 }
 
 # The database escapes the brackets in instance names; the timer does not.
@@ -129,7 +149,8 @@ set setup_edits $out_dir/${stage}_setup.edits
 set hold_edits $out_dir/${stage}_hold.edits
 find 1 setup SS $netlist $spef "" $setup_edits
 find 1 hold FF $netlist $spef $setup_edits $hold_edits
-find 1 verify SS $netlist $spef "$setup_edits $hold_edits" ""
+# the check of the hold buffers runs beside the edits and the routing
+set verify_1 [find_start 1 verify SS $netlist $spef "$setup_edits $hold_edits" ""]
 set edits [concat [read_edits $setup_edits] [read_edits $hold_edits]]
 puts "top_flat: [llength $edits] edits"
 
@@ -254,9 +275,34 @@ if {[llength $split_nets] > 0} {
 set new_spef $out_dir/$stage.spef
 exec env DCS_EXTRACT_SPEF=$new_spef DCS_IN=$::env(DCS_OUT) openroad -exit -no_init -no_splash \
   -threads $::env(THREADS) $drv_script >@ stdout 2>@ stderr
+# the three corners side by side, one thread each, printed in order
+set judges {}
 foreach corner {SS TT FF} {
-  exec env DCS_DRV_JUDGE=$corner DCS_DRV_TAG=$stage DCS_IN=$::env(DCS_OUT) DCS_SPEF=$new_spef \
-    openroad -exit -no_init -no_splash -threads 1 $drv_script 2>@ stderr | grep "^top_drv:" >@ stdout
+  set log $report_dir/${stage}_judge_$corner.log
+  file delete $log.status
+  exec sh -c {"$@" > "$0" 2>&1; echo $? > "$0.status"} $log env DCS_DRV_JUDGE=$corner \
+    DCS_DRV_TAG=$stage DCS_IN=$::env(DCS_OUT) DCS_SPEF=$new_spef \
+    openroad -exit -no_init -no_splash -threads 1 $drv_script &
+  lappend judges $corner $log
+}
+foreach {corner log} $judges {
+  while {![file exists $log.status] || [file size $log.status] == 0} {
+    after 2000
+  }
+  set fh [open $log.status]
+  set code [string trim [read $fh]]
+  close $fh
+  set fh [open $log]
+  set text [read $fh]
+  close $fh
+  foreach line [split $text \n] {
+    if {[string match "top_drv: *" $line]} {
+      puts $line
+    }
+  }
+  if {$code ne "0"} {
+    utl::error FLW 159 "timing at $corner failed with exit status $code (see $log)"
+  }
 }
 set routed_netlist $out_dir/${stage}_routed.v
 exec env DCS_WRITE_NETLIST=1 DCS_IN=$::env(DCS_OUT) DCS_OUT=$routed_netlist openroad -exit -no_init \
@@ -275,5 +321,8 @@ if {[llength [read_edits $swaps]] > 0} {
 set final_netlist $out_dir/${stage}.v
 exec env DCS_WRITE_NETLIST=1 DCS_IN=$::env(DCS_OUT) DCS_OUT=$final_netlist openroad -exit -no_init \
   -no_splash -threads 1 [info script] >@ stdout 2>@ stderr
-find 3 verify SS $final_netlist $new_spef "" ""
-find 3 verify FF $final_netlist $new_spef "" ""
+set verify_ss [find_start 3 verify SS $final_netlist $new_spef "" ""]
+set verify_ff [find_start 3 verify FF $final_netlist $new_spef "" ""]
+find_wait $verify_1
+find_wait $verify_ss
+find_wait $verify_ff

@@ -88,12 +88,12 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # detailed route
-# The router runs on eight threads whatever the flow's count, and stops
-# after six passes. A pass took about 50 minutes on four threads and 16 on
-# eight at 23,000 violations, and 3 minutes at 4,000 (runs/top-route-1.rst).
-# A route that has not converged by then is written with its violations,
-# which the stage reports.
-set_thread_count 8
+# The router runs on its own thread count (dcs_route_threads in common.tcl),
+# and stops after six passes. A pass took about 50 minutes on four threads
+# and 16 on eight at 23,000 violations, and 3 minutes at 4,000
+# (runs/top-route-1.rst). A route that has not converged by then is written
+# with its violations, which the stage reports.
+set_thread_count [dcs_route_threads]
 detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1 -drc_report_iter_step 1 \
   -droute_end_iter 5
 set_thread_count $::env(THREADS)

@@ -1,0 +1,83 @@
+Flow speed 1: the wall time of one ``make signoff`` from an empty build
+=======================================================================
+
+The closure run (``runs/closure-1.rst``) needed three make runs, and its
+stages and sign-offs added up to 6 h 25 min to 6 h 45 min of wall time:
+83 min for the partition, 3 h 23 min for the top's stages and 1 h 36 min
+to 1 h 55 min for the top's sign-off, which can only start after the top's
+final stage. This record measures where that time goes and what was changed
+so that one run fits in a shorter window. Every figure here was read on the
+databases of the closure run's build (its stages at 171a82c and b606bbb), on
+this machine (15 cores, 47 GB).
+
+Where the time goes
+-------------------
+
+The stage logs give the router's own elapsed times. The detailed router
+takes most of the top's stages, and it spends them in its first two passes,
+which walk the whole die whatever the number of nets to route:
+
+=====================  ==========  ==========================================
+Top stage              Wall time   Detailed router (8 threads)
+=====================  ==========  ==========================================
+route                  34 min      about 31 min
+ECO                    42 min      31 min 7 s (passes of 15 min 1 s and
+                                   13 min 55 s)
+slew repair (drv)      30 min      24 min 55 s for 12 new nets
+flat-timed ECO         59 min      25 min 57 s for 107 nets; the rest is
+                                   seven flat timing runs of 4 to 6 min each
+=====================  ==========  ==========================================
+
+The top's sign-off at ``-j 7`` queues its tools: in the release run
+(``runs/release-1.rst``) a routing tile's script was written at 11:42:25 and
+started at 12:08:01, and the VDD grid's at 11:38:15 and 12:15:33.
+
+Probe 1: route only the new nets
+--------------------------------
+
+On the slew stage's placed database (12 nets without wires), the global
+route was run as the stage runs it, then the guides of every net that has
+wires were removed, so that the detailed router had 128 guides to route
+and kept the other wires. Its first pass still walked the whole die, took
+14 min 55 s (12 min 25 s in the stage's full route) and ended with 245
+violations (276 in the stage's route), so the probe was stopped in its
+second pass. It gains nothing and was not adopted.
+
+Probe 2: the router on 14 threads
+---------------------------------
+
+The slew stage's routing run (``DCS_DRV_ROUTE`` in
+``flow/scripts/top_drv.tcl``) was run again on the same placed database with
+the router on 14 threads instead of 8::
+
+   8 threads:  [INFO DRT-0267] cpu time = 03:08:22, elapsed time = 00:24:55
+   14 threads: [INFO DRT-0267] cpu time = 03:47:29, elapsed time = 00:17:44
+
+The passes ended with the same violation counts (276, 2, 0), and the DEF
+written from the new database is byte for byte the DEF of the stage's own
+database (89,974,504 bytes, ``cmp`` finds no difference). The router's
+thread count is therefore a speed setting at the top: the top's stages now
+route on ``ROUTE_THREADS`` (14 by default, ``dcs_route_threads`` in
+``flow/scripts/common.tcl``), which the stage stamps leave out. The
+partition's stages are not changed: their router was not compared across
+thread counts, and they still route on ``THREADS``.
+
+Changes that keep every database
+--------------------------------
+
+- The flat-timed ECO (``flow/scripts/top_flat.tcl``) runs its three flat
+  checks in the background beside the next steps, and times its three
+  corners side by side; each run writes its exit status, and the stage
+  waits for all of them and fails on any that failed.
+- ``make signoff`` runs the partition's sign-off and then the partition's
+  checks beside the top's stages, and, once the top is finished, the top's
+  sign-off on ``SIGNOFF_TOP_JOBS`` cores (10), the top's scan check on one
+  core and the other top checks with flat timing on four threads, side by
+  side.
+
+What was not measured here
+--------------------------
+
+The top's sign-off on 10 cores and the memory that it takes, the flat-timed
+ECO with the new script, and one uninterrupted ``make signoff`` from an
+empty build were not run when this record was written.
