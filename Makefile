@@ -111,8 +111,16 @@ part-mac-sweep:
 # layout stages
 
 # stage_rule(level, stage, script, input, output, extra inputs)
+# The extra inputs are hashed into the stamp. Those that are the
+# partition's views are also order-only prerequisites, so that a parallel
+# make from an empty build never starts a top stage before the views that
+# it reads exist (the top's floorplan did, in the first run of
+# runs/flow-speed-1.rst).
+PART_VIEW_FILES = $(addprefix $(BUILD)/dcs_part/,dcs_part.lef dcs_part_slow.lib dcs_part_typical.lib \
+	dcs_part_fast.lib)
+
 define stage_rule
-$(BUILD)/$(1)/.$(2).stamp: FORCE | $(4)
+$(BUILD)/$(1)/.$(2).stamp: FORCE | $(4) $(filter $(PART_VIEW_FILES),$(6))
 	@$$(call stamp,$$@,$(4) $(SCRIPTS)/$(3).tcl $(SCRIPTS)/common.tcl $(6),$(THREADS))
 
 $(BUILD)/$(1)/$(5): $(BUILD)/$(1)/.$(2).stamp

@@ -75,6 +75,27 @@ Changes that keep every database
   core and the other top checks with flat timing on four threads, side by
   side.
 
+First run from an empty build
+-----------------------------
+
+``make signoff THREADS=8`` at 9915021, in a fresh clone with an empty
+build, started at 15:22 UTC. With four jobs, make started the top's
+floorplan beside the partition's stages, before the partition's views
+existed, and the stage failed::
+
+   sha256sum: /work/run1/build/dcs_part/dcs_part.lef: No such file or directory
+   [ERROR ORD-0001] /work/run1/build/dcs_part/dcs_part.lef does not exist.
+
+A stage's extra inputs were hashed into its stamp but were not make
+prerequisites, so only the order in which make happened to take the jobs
+had kept the top behind the partition before (the closure run took three
+jobs). Under ``make -k`` the top could no longer be built in that run, so
+the run was stopped in the partition's route. The partition's views are
+now order-only prerequisites of every stage that reads them
+(``stage_rule`` in the Makefile), and ``make -n top-floorplan`` in an
+empty build lists the partition's stages and its LEF and slow views before
+the top's floorplan.
+
 What was not measured here
 --------------------------
 
