@@ -75,6 +75,31 @@ Changes that keep every database
   core and the other top checks with flat timing on four threads, side by
   side.
 
+The flat-timed ECO with the new script
+--------------------------------------
+
+The new ``flow/scripts/top_flat.tcl`` was run by hand on the slew stage's
+database of the closure run's build, with the router on 14 threads and
+``THREADS=8``. It took 44 min 18 s, against 59 min for the stage in the
+closure run. Its database writes the same DEF byte for byte, its netlist
+and its three edit files (28 setup, 39 hold and 4 threshold swaps) are the
+same files, and its SPEF differs only in the ``*DATE`` line. Its figures
+are those of the closure run::
+
+   top_drv: 5_4_flat SS setup -34.6 ps, hold 28.6 ps, slew pins 0, capacitance pins 0
+   top_drv: 5_4_flat TT setup 29.0 ps, hold 15.7 ps, slew pins 0, capacitance pins 0
+   top_drv: 5_4_flat FF setup 64.7 ps, hold 4.1 ps, slew pins 0, capacitance pins 0
+   top_flat: after: setup WNS 8.3 ps, TNS 0.0 ps, hold WNS 10.5 ps, TNS 0.0 ps
+   top_flat: after: setup WNS 223.4 ps, TNS 0.0 ps, hold WNS 4.1 ps, TNS 0.0 ps
+
+The first three lines are the stage's own timing through the partitions'
+views, which reads ``dcs_top_func.sdc`` alone and so still times
+``scan_out`` in functional mode (``runs/top-signoff-7.rst``); the last two
+are flat timing at SS and at FF. Its router's first pass took 9 min 8 s with 180
+violations, against 12 min 28 s with the same 180 on 8 threads, so this is
+a second database on which the router's result did not depend on its
+thread count.
+
 First run from an empty build
 -----------------------------
 
@@ -99,6 +124,6 @@ the top's floorplan.
 What was not measured here
 --------------------------
 
-The top's sign-off on 10 cores and the memory that it takes, the flat-timed
-ECO with the new script, and one uninterrupted ``make signoff`` from an
-empty build were not run when this record was written.
+The top's sign-off on 10 cores and the memory that it takes, and one
+uninterrupted ``make signoff`` from an empty build, were not run when this
+record was written.

@@ -280,7 +280,7 @@ HOME (commit 82bcc4d, 25 checks passed, with a sign-off run beside it).
     make part-finish part-abstract    # partition to GDS (through its ECO), LEF and Liberty views, into build/dcs_part
     make top-finish                   # top to GDS (through top-route, top-eco, top-vt, top-drv and top-flat), into build/dcs_top
     make ir-sources                   # the top's IR feed points from its grid, signoff/dcs_top.sources.toml
-    make signoff                      # both levels, their sign-offs (SIGNOFF_JOBS=7 cores each) and the project's own checks, side by side
+    make signoff                      # both levels, their sign-offs and the project's own checks (see below)
     make handoff                      # hand-off views of both routed levels into build/handoff, with MANIFEST
     make view-accuracy                # the partition's views against flat timing at u_part4's pins
     make part-view-tables             # partition views with slew tables into build/dcs_part/tables (not handed off)
@@ -290,8 +290,17 @@ HOME (commit 82bcc4d, 25 checks passed, with a sign-off run beside it).
 Every stage reads the database of the one before and writes its own, and it
 reruns only when the content of its inputs or its thread count changes. Keep
 `THREADS` fixed so that runs repeat exactly: every recorded figure comes
-from `THREADS=8`, the default. The top's detailed route always runs on
-eight threads. `make handoff` rebuilds nothing and fails on a view that is
+from `THREADS=8`, the default. The top's detailed router runs on
+`ROUTE_THREADS` (14 by default), which changes only its speed: on two top
+databases it wrote the same routes on 8 and on 14 threads
+(`runs/flow-speed-1.rst`). The partition's router runs on `THREADS`.
+
+`make signoff` runs the partition's sign-off (`SIGNOFF_PART_JOBS`, 7
+cores) and then the partition's checks beside the top's stages. Once the
+top is finished, it runs the top's sign-off (`SIGNOFF_TOP_JOBS`, 10 cores),
+the top's scan check (one core) and the other top checks (flat timing on
+four threads) side by side. Every step runs whether or not another failed,
+and the target fails if any did. `make handoff` rebuilds nothing and fails on a view that is
 missing, empty or older than its database.
 
 ## Release
