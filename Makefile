@@ -8,9 +8,9 @@ DCS_ROOT  := $(abspath .)
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     := $(DCS_ROOT)/build
 THREADS   ?= 8
-# The detailed router's threads: a speed setting, since the router wrote the
-# same routes on 8 and on 14 (runs/flow-speed-1.rst); see
-# dcs_route_threads in flow/scripts/common.tcl.
+# The detailed router's threads at both levels: a speed setting, since the
+# router wrote the same routes on different counts (runs/flow-speed-1.rst);
+# see dcs_route_threads in flow/scripts/common.tcl.
 ROUTE_THREADS ?= 14
 
 export TMPDIR := /tmp

@@ -59,8 +59,20 @@ database (89,974,504 bytes, ``cmp`` finds no difference). The router's
 thread count is therefore a speed setting at the top: the top's stages now
 route on ``ROUTE_THREADS`` (14 by default, ``dcs_route_threads`` in
 ``flow/scripts/common.tcl``), which the stage stamps leave out. The
-partition's stages are not changed: their router was not compared across
-thread counts, and they still route on ``THREADS``.
+partition's stages kept ``THREADS`` at first (see probe 3).
+
+Probe 3: the partition's routing stage on 6 threads
+---------------------------------------------------
+
+The partition's whole routing stage (``flow/scripts/route.tcl``: global
+route, repair, detailed route) was run again on the clock-tree database of
+the closure run's build with ``THREADS=6``. Its router's passes ended with
+the violation counts of the stage's 8-thread run (14,088, 1,873, 1,255,
+20, 1, 0), the stage took 30 min 20 s, and the DEF of its database is byte
+for byte the DEF of the 8-thread database (80,425,092 bytes). After this
+probe the partition's routing and ECO stages route on ``ROUTE_THREADS``
+too; the run from an empty build below predates that change and routed
+the partition on 8 threads.
 
 Changes that keep every database
 --------------------------------

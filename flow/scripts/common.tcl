@@ -10,11 +10,12 @@ set ::dcs_abstract [expr {[info exists ::env(DCS_ABSTRACT)] ? $::env(DCS_ABSTRAC
 
 set_thread_count $::env(THREADS)
 
-# The detailed router's thread count in the top's stages
-# The router wrote the same routes on 8 and on 14 threads from the same top
-# database (runs/flow-speed-1.rst), so its count is a speed setting and not
-# a stage setting: ROUTE_THREADS (make's, 14 by default), or 8 without it.
-# The stage stamps leave it out. The partition's stages route on THREADS.
+# The detailed router's thread count
+# The router wrote the same routes on 8 and on 14 threads from two top
+# databases, and the partition's routing stage the same database on 6 and
+# on 8 threads (runs/flow-speed-1.rst), so the router's count is a speed
+# setting and not a stage setting: ROUTE_THREADS (make's, 14 by default),
+# or 8 without it. The stage stamps leave it out.
 proc dcs_route_threads {} {
   if {[info exists ::env(ROUTE_THREADS)] && $::env(ROUTE_THREADS) ne ""} {
     return $::env(ROUTE_THREADS)

@@ -504,7 +504,9 @@ file delete $drc_file
 set attempts 4
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   utl::teeStringBegin
+  set_thread_count [dcs_route_threads]
   set failed [catch {detailed_route -output_drc $drc_file -verbose 1 -drc_report_iter_step 10} message]
+  set_thread_count $::env(THREADS)
   set log [utl::teeStringEnd]
   if {!$failed} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]

@@ -85,8 +85,10 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/${sta
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
-# Detailed route
+# Detailed route, on the router's own thread count (common.tcl)
+set_thread_count [dcs_route_threads]
 detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1 -drc_report_iter_step 10
+set_thread_count $::env(THREADS)
 
 # Check the routing
 # No antenna check follows the router. ASAP7 has no antenna rules, and the

@@ -290,10 +290,11 @@ HOME (commit 82bcc4d, 25 checks passed, with a sign-off run beside it).
 Every stage reads the database of the one before and writes its own, and it
 reruns only when the content of its inputs or its thread count changes. Keep
 `THREADS` fixed so that runs repeat exactly: every recorded figure comes
-from `THREADS=8`, the default. The top's detailed router runs on
+from `THREADS=8`, the default. The detailed router runs on
 `ROUTE_THREADS` (14 by default), which changes only its speed: on two top
-databases it wrote the same routes on 8 and on 14 threads
-(`runs/flow-speed-1.rst`). The partition's router runs on `THREADS`.
+databases it wrote the same routes on 8 and on 14 threads, and the
+partition's routing stage wrote the same database on 6 and on 8 threads
+(`runs/flow-speed-1.rst`).
 
 `make signoff` runs the partition's sign-off (`SIGNOFF_PART_JOBS`, 7
 cores) and then the partition's checks beside the top's stages. Once the
