@@ -133,9 +133,87 @@ now order-only prerequisites of every stage that reads them
 empty build lists the partition's stages and its LEF and slow views before
 the top's floorplan.
 
+Second run from an empty build
+------------------------------
+
+``make signoff THREADS=8`` at e05af83, in a fresh clone beside the locked
+limits with an empty build, started at 15:41:12 UTC. It routed the
+partition on 8 threads and the top on 14. Other work shared the cores for
+part of it: the flat-timed ECO's probe until 16:04, the test command twice
+(16:06 to 16:22, and 17:04 to 17:21 at the lowest priority) and probe 3
+from 16:32 to 17:02.
+
+==========================  ==========  ==========  ============================
+Step                        Ended       Took        Against the closure run
+==========================  ==========  ==========  ============================
+partition, to its views     16:54:32    73 min      83 min
+top floorplan to placement  17:04:22    10 min      11 min
+top clock tree              17:22:33    18 min      15 min
+top global route            17:27:51    5 min       6 min
+top route                   17:46:42    19 min      34 min
+top ECO                     18:16:02    29 min      42 min
+top threshold swaps         18:17:01    1 min       1 min
+top slew repair             18:37:20    20 min      30 min
+top flat-timed ECO          19:13:46    36 min      59 min
+top final stage             19:18:13    4 min       5 to 7 min
+==========================  ==========  ==========  ============================
+
+From the empty folder to the top's final database took 3 h 37 min, against
+4 h 49 min of stages in the closure run.
+
+The partition's final DEF, netlist, LEF and three Liberty views are byte
+for byte those of the closure run's build, its three SPEF files differ
+only in their ``*DATE`` line, and its GDS only in the dates of its library
+and structure records (all 11,246,690 records compared). The top's routed,
+ECO, threshold-swap and slew-repair databases write the same DEFs as the
+closure run's (the routed one 92,683,993 bytes), and its final DEF and
+netlist are the same files, its SPEF files differ only in their ``*DATE``
+line and its GDS only in its date records (36,763,176 records). The
+partition's sign-off ran beside the top's stages and ended in::
+
+   SIGNOFF PASS dcs_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the locked limits compared, and the partition's checks passed after
+it (``check-reset-x``, ``check-scan-part``, ``part-check``,
+``check-cells-part``).
+
+Once the top was finished at 19:18:13, its sign-off started on 10 cores
+beside the top's scan check and the other top checks. Every project check
+passed:
+
+====================================  ======  ==========================================
+Check                                 Result  Figures
+====================================  ======  ==========================================
+``check-reset-x``                     PASS    control outputs known after every reset
+``check-scan-part``                   PASS    4 chains shift their length
+``check-scan-top``                    PASS    35 chains shift their length (Icarus)
+``check-cells-part``, ``-top``        PASS    within the cell list
+``part-check``, ``top-check``         PASS    floorplan and scan rules on the placed
+                                              databases
+``flat-timing``, func SS              PASS    setup +8.3 ps, hold +10.5 ps; insertion
+                                              515.8 to 570.7 ps, skew 54.9 ps
+``flat-timing``, func FF              PASS    setup +223.4 ps, hold +4.1 ps
+``flat-timing``, shift SS             PASS    setup +176.0 ps, hold +10.5 ps
+``flat-timing``, shift FF             PASS    setup +570.2 ps, hold +4.1 ps
+====================================  ======  ==========================================
+
+The run was stopped at 20:33:44 UTC in the top's sign-off, at the end of the
+working window, so it gave no verdict for the top. By then the sign-off
+had passed 26 checks (frozen, rebuilt and antenna not applicable), among
+them slack, clocks, drc, lvs, power and ir; the routing check and the checks that come after it (levels, goals,
+faults, record), and with them the verdict, had not finished, after
+75 min of sign-off (the release run's whole top sign-off took 96 min on
+7 cores). So no single ``make signoff`` has yet ended in both verdicts;
+the next one, with the partition also routing on 14 threads, should take
+about 5 hours. The memory in use on the machine, sampled each minute,
+peaked at 35.3 GB of 47 GB at 19:27, while the top's sign-off, flat timing
+and the scan check ran side by side. The partial sign-off log is in
+``runs/excerpts/flow-speed-1-dcs_top.log``, the partition's in
+``runs/excerpts/flow-speed-1-dcs_part.log``.
+
 What was not measured here
 --------------------------
 
-The top's sign-off on 10 cores and the memory that it takes, and one
-uninterrupted ``make signoff`` from an empty build, were not run when this
-record was written.
+The top's whole sign-off on 10 cores was not seen to its end, and the
+partition's routing and ECO stages on ``ROUTE_THREADS`` (from 885cd23) have
+not yet run in a whole ``make signoff``.

@@ -65,7 +65,8 @@ top-signoff-7          dcs_top   GDS          -35.1      -55.7       +4.1 FF   0
 clean-1                both      GDS          -35.1      -55.7       +4.1 FF   0         0 (router)  not read
 closure-1              both      sign-off     +8.3       0           +4.1 FF   0         0 (router)  6,302.6 (top)
 release-1              both      sign-off     +8.3       0           +4.1 FF   0         0 (router)  6,302.6 (top)
-flow-speed-1           dcs_top   flat ECO     -34.6      not read    +4.1 FF   0         0 (router)  not read
+flow-speed-1           both      sign-off,    -34.6      not read    +4.1 FF   0         0 (router)  not read
+                                 stopped
 =====================  ========  ===========  =========  ==========  ========  ========  ==========  ========================
 
 Records: ``part-synth-mac.rst``, ``part-place-1.rst``, ``part-synth-abc.rst``,

@@ -31,7 +31,11 @@ and SIGNOFF PASS dcs_top (29 checks), and every project check passes on it,
 flat timing included (`runs/closure-1.rst`, `make signoff` at commit
 7510a3a). Its stages were built by two earlier make runs in the same
 folder, so no single `make signoff` has gone from an empty folder to the
-verdicts. The recorded sign-offs of the stage-by-stage build give the same
+verdicts. One `make signoff` from an empty build at e05af83 rebuilt every
+database to the same content, gave SIGNOFF PASS dcs_part (29 checks, lock
+compared) and passed every project check, but was stopped in the top's
+sign-off with 26 checks passed and the routing check unfinished
+(`runs/flow-speed-1.rst`). The recorded sign-offs of the stage-by-stage build give the same
 figures (`runs/part-signoff-7.rst`, and sign-off 8 in
 `runs/top-signoff-7.rst`). Release 1.0 (`v1.0`) was made from this build,
 and both levels pass under the release bars (`runs/release-1.rst`).
@@ -105,7 +109,7 @@ What keeps the design open:
 | partition placed WNS at SS, no tree | -47 ps or better | +40.9 ps after global route | `runs/part-place-4.rst` |
 | partition tree, pin to every sink at SS | 320 ps at most, flops within 50 ps, SRAMs 0 to 20 ps ahead of their flops | flops 313.5 to 346.7 ps (33.2 ps), SRAMs -7.6 to +12.7 ps against their flops, misses | `runs/part-cts-2.rst` |
 | partition setup / hold, final database | 0 ps | +11.0 ps at SS / +9.1 ps at FF | `runs/part-route-4.rst` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (commit bfe9a0e); from the empty build, SIGNOFF PASS, 28 checks, lock not applicable there (commit 7510a3a) | `runs/part-signoff-7.rst`, `runs/closure-1.rst` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (commit bfe9a0e); from the empty build, SIGNOFF PASS, 28 checks, lock not applicable there (commit 7510a3a); in one `make signoff` from an empty build, SIGNOFF PASS, 29 checks with the lock compared (commit e05af83) | `runs/part-signoff-7.rst`, `runs/closure-1.rst`, `runs/flow-speed-1.rst` |
 | top die | 300,000 um2, aspect 1.3 to 1.5, channels 12 um | 597.696 x 459.240 um (274,486 um2, 1.301), channels 12 um | `runs/top-place-8.rst` |
 | top placement, global-route overflow | 0 | 0 (placement-stage abstract) | `runs/top-place-8.rst` |
 | top placed WNS at SS | -47 ps or better | -306.3 ps with ideal clocks (scan inputs), misses | `runs/top-place-8.rst` |
@@ -201,7 +205,10 @@ after their input flops.
   The empty build was made by `make signoff` at 171a82c (stopped in the
   top's final stage), `make top-finish` at b606bbb and `make signoff` at
   7510a3a, which ran only the sign-offs and checks (`runs/clean-1.rst`,
-  `runs/closure-1.rst`). One run should take about 6 to 7 hours.
+  `runs/closure-1.rst`). The run at e05af83 reached the top's sign-off
+  after 3 h 37 min and was stopped in it after 75 min, at the end of its
+  window (`runs/flow-speed-1.rst`); a whole run should now take about
+  5 hours.
 - Flat timing was seen to lose the coupling capacitance that the
   partition's SPEF puts on a port node (4.3 fF at `res_rdata[7]`,
   `runs/views-accuracy-2.rst`). The partition's SS SPEF has such coupling
@@ -258,8 +265,8 @@ date, for example the partition's floorplan (about 10 seconds):
 
     make part-floorplan
 
-The build of both levels needs about 25 GB of disk and up to 20 GB of
-memory in a sign-off. Make `build` a link to a folder on a large disk
+The build of both levels needs about 25 GB of disk, and `make signoff`
+took up to 35 GB of memory with the top's sign-off beside its checks. Make `build` a link to a folder on a large disk
 before the first `make` if the checkout's disk is small.
 
 ## Test command
