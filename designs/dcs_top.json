@@ -61,14 +61,14 @@
     "plusargs": [
       "+test=workload +mask=85",
       "+test=spacing",
-      "+test=cases +cases=strong,fullscale,nominal",
+      "+test=cases +cases=strong,fullscale,nominal,phase_in@1,phase_out@1,phase_in@2,phase_out@2",
       "+test=cases +cases=lag_m32,lag_p32,lag_p316,zero_obs,edge_l20",
-      "+test=cases +cases=phase_in@1,phase_out@1,phase_in@2,phase_out@2",
       "+test=hold",
       "+test=regs",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=uneven",
+      "+test=reset_strobe",
       "+test=rate",
       "+test=weak"
     ]

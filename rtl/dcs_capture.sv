@@ -56,18 +56,25 @@ module dcs_capture (
   end
 
   // sample counters since reset
+  // The observation strobe reaches this unit through two registers from the
+  // top pins and the reference strobe through one, so the observation
+  // counter starts one cycle after the reference counter. Both then count
+  // from the strobes of the same pin cycle.
   logic [15:0] ref_count;
   logic [15:0] obs_count;
+  logic        obs_count_on;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ref_count <= '0;
       obs_count <= '0;
+      obs_count_on <= 1'b0;
     end else begin
+      obs_count_on <= 1'b1;
       if (ref_valid) begin
         ref_count <= ref_count + 16'd1;
       end
-      if (obs_valid) begin
+      if (obs_valid && obs_count_on) begin
         obs_count <= obs_count + 16'd1;
       end
     end

@@ -1587,6 +1587,79 @@ module dcs_tb #(
   endtask
 
   // ------------------------------------------------------------------
+  // Strobes through the resets: both sample counters count from one pin cycle
+
+  // Release rst_core_n at a clk_core edge of the given cycle parity
+  task automatic release_core(input int parity);
+    @(posedge clk_core);
+    while (int'(cyc % 2) != parity) @(posedge clk_core);
+    rst_core_n <= 1'b1;
+  endtask
+
+  // One sweep of one branch on every receiver, then every delay word must be 0
+  task automatic strobe_sweep(input string what, input int branch);
+    int want [RX];
+    logic [31:0] status;
+    clear_triggers();
+    for (int r = 0; r < RX; r++) begin
+      checked[r] = 0;
+      want[r] = 1;
+    end
+    wr(A_SETTLE, 32'd0);
+    wr(A_MASK, 32'h1 << branch);
+    wr(A_START, 32'hFF);
+    run_checks(want, cyc + 2 * BRANCH_WAIT);
+    for (int r = 0; r < RX; r++) begin
+      if (checked[r] < 1) continue;
+      $display("  %s: rx %0d (strobes on %s cycles) branch %0d delay %0d", what, r, (r % 2 == 0) ? "even" : "odd",
+               branch, cap_delay[r][0]);
+      if (cap_delay[r][0] != 0)
+        fail($sformatf("%s: rx %0d (strobes on %s cycles): delay word %0d, expected 0", what, r,
+                       (r % 2 == 0) ? "even" : "odd", cap_delay[r][0]));
+    end
+    wait_core(200);
+    rd(A_STATUS, status);
+    if (status[7:0] != 0) fail($sformatf("%s: STATUS 0x%08h after the sweep", what, status));
+  endtask
+
+  task automatic test_reset_strobe();
+    $display("reset_strobe: both strobes in one cycle, one sample in two clocks, running through the power-up reset and a core reset");
+
+    // Streams from the first clock, before the power-up reset ends: the
+    // observation in the cycle of its reference and of the same index, no
+    // delay; the even receivers strobe on even cycles, the odd ones on odd
+    // cycles, so each release falls on both strobe phases
+    for (int r = 0; r < RX; r++) begin
+      delay_true[r] = 0;
+      start_gen(r, 0, 2, 0);
+      gap[r] = r % 2;
+    end
+    stagger_floor = 0;
+
+    // Power-up reset, released on an even cycle
+    repeat (12) @(posedge clk_reg);
+    rst_reg_n <= 1'b1;
+    release_core(0);
+    wait_core(80);
+    for (int r = 0; r < RX; r++) begin
+      sel_prev[r] = int'(fbrx_sel[3*r +: 3]);
+      sel_change_cyc[r] = -1;
+    end
+    monitor_on = 1'b1;
+    port_check = 1'b1;
+    strobe_sweep("power-up reset", 1);
+
+    // Core reset of 7 cycles, released on an odd cycle
+    @(posedge clk_core);
+    rst_core_n <= 1'b0;
+    repeat (7) @(posedge clk_core);
+    release_core(1);
+    shadow_defaults();
+    wait_core(80);
+    strobe_sweep("core reset of 7 cycles, released on an odd cycle", 4);
+  endtask
+
+  // ------------------------------------------------------------------
   // Strobe rate change after the triggers: spacing in samples, branch time
 
   task automatic test_rate();
@@ -2464,6 +2537,7 @@ module dcs_tb #(
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "uneven": test_uneven();
+      "reset_strobe": test_reset_strobe();
       "rate": test_rate();
       "weak": test_weak();
       default: fail($sformatf("unknown test %s", test_name));
