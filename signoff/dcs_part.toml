@@ -95,5 +95,8 @@ output_ns = [0.0, 5.0]
 [[allow]]
 what = "unread_input"
 names = ["sol_rdata[33]", "sol_rdata[34]", "sol_rdata[35]", "sol_rdata[36]", "sol_rdata[37]", "sol_rdata[38]", "sol_rdata[39]",
-         "sol_rdata[4*]", "sol_rdata[5*]", "sol_rdata[6*]"]
+         "sol_rdata[40]", "sol_rdata[41]", "sol_rdata[42]", "sol_rdata[43]", "sol_rdata[44]", "sol_rdata[45]", "sol_rdata[46]",
+         "sol_rdata[47]", "sol_rdata[48]", "sol_rdata[49]", "sol_rdata[50]", "sol_rdata[51]", "sol_rdata[52]", "sol_rdata[53]",
+         "sol_rdata[54]", "sol_rdata[55]", "sol_rdata[56]", "sol_rdata[57]", "sol_rdata[58]", "sol_rdata[59]", "sol_rdata[60]",
+         "sol_rdata[61]", "sol_rdata[62]", "sol_rdata[63]"]
 reason = "a solver word carries one coefficient (16-bit I and Q) in bits 31 to 0 and its saturation flag in bit 32; the upper bits of the 64-bit bus are zero and unread"

@@ -85,7 +85,9 @@ reason = "held in a clk_core register while the acknowledge toggle crosses, read
 # Unread inputs
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[2*]", "reg_wdata[30]", "reg_wdata[31]"]
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+         "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+         "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "every writable field lies in bits 15 to 0 (doc/interface.rst), so the upper half of a write word is ignored"
 
 # Scan
