@@ -37,6 +37,9 @@ A strobe is high for one cycle with its sample. Two strobes of one stream are
 at least two cycles apart. ``ref_data`` of a receiver is read only in cycles in
 which its ``ref_valid`` is high, and the same holds for the observation.
 
+``fbrx_sel`` of a receiver is 0 after a core reset, moves to the sweep's first
+branch at ``START`` and keeps the last branch after the sweep ends.
+
 Test ports
 ~~~~~~~~~~
 
@@ -116,7 +119,8 @@ may come only after the answer to the previous one.
 ==============  ==========================================================
 res_addr        Word
 ==============  ==========================================================
-[9] = 0         results: branch [5:3], word [2:0] of its latest set
+[9] = 0         results: branch [5:3], word [2:0] of its latest set;
+                bits [8:6] are ignored
 [9] = 1         capture buffer word [8:0], samples 2i ([23:0]) and 2i+1
                 ([47:24]), bits [63:48] zero
 ==============  ==========================================================
@@ -130,9 +134,10 @@ What happens when requests meet:
   the branch is not being written. Software that needs a consistent set reads
   word 0 before and after, and repeats if the sequence number changed.
 * A capture read while the partition is capturing or in its passes returns
-  zero. A capture read of an idle partition returns the buffer: the raw
-  capture after a capture that was abandoned, the cleaned observation after
-  pass 3.
+  zero. A capture read of an idle partition returns the buffer: the cleaned
+  observation after a complete pass 3. After a core reset in a capture or in
+  pass 3, each buffer word holds what was last written to it (older, raw or
+  cleaned samples).
 * A trigger while the partition is busy is ignored. The scheduler never sends
   one.
 
@@ -148,7 +153,9 @@ when the access is done, with ``reg_rdata`` valid for a read, and holds it until
 the host drops ``reg_req``. The port then drops ``reg_ack``, and the host may
 start the next access once ``reg_ack`` is low. Every address is a 32-bit word.
 A write to a read-only or unused address is ignored, and a read of an unused
-address returns zero.
+address or of a write-only register (``START``, ``RELEASE``) returns zero.
+``clk_reg`` may stop between accesses, while no access and no register reset
+is in progress.
 
 Register map
 ~~~~~~~~~~~~
@@ -171,12 +178,15 @@ Address   Name         Type  Reset        Fields
 0x0008+b  NBR[b]       RW    see below    [2:0], [5:3], [8:6] neighbors of branch b
 ========  ===========  ====  ===========  ==============================================
 
-NBR[b] resets to neighbors (b+1) mod 8, (b+7) mod 8 and (b+2) mod 8.
+NBR[b] resets to neighbors (b+1) mod 8, (b+7) mod 8 and (b+2) mod 8. Bits
+outside a register's fields read as zero, and writes to them are ignored.
 
-A sweep with an empty ``SWEEP_MASK`` ends at once. A write to ``SWEEP_MASK``,
-``NBR`` or ``SETTLE`` during a sweep takes effect at the next branch the
-scheduler selects. ``HOLD`` is read at each results write. A write of
-``STAGGER`` takes effect at the next trigger.
+A sweep is active from its ``START`` until the results of its last branch are
+written, or, when that branch is held, until its ``RELEASE``. A sweep with an
+empty ``SWEEP_MASK`` ends at once. A write to ``SWEEP_MASK``, ``NBR`` or
+``SETTLE`` during a sweep takes effect at the next branch the scheduler
+selects. ``HOLD`` is read at each results write. The ``STAGGER`` value at a
+trigger sets the spacing that follows that trigger.
 
 Port register (clk_reg domain, cleared by ``rst_reg_n``, served without the core):
 
@@ -205,9 +215,13 @@ Core reset alone (``rst_core_n``):
   access and raises no ``reg_ack`` for one. ``PORT_STATUS`` is still served.
 * The core reset reloads the core's copy and the acknowledge toggle from the
   synchronized request toggle, so no request is served twice or created.
-* An access that was outstanding while the core reset was seen completes after
-  the reset ends. A read returns zero. A write may have been performed before
-  the reset, which cleared it again, or not at all. ``PORT_STATUS.CUT`` is set.
+* An access that the port had already passed to the core when it saw the core
+  reset is cut: it completes after the reset ends, a read returns zero, and
+  ``PORT_STATUS.CUT`` is set. A cut write may have been performed before the
+  reset, which cleared it again, or not at all.
+* A request that the port has not yet passed to the core when it sees the core
+  reset (also one waiting for the confirmation of a register reset) waits and
+  is served normally after the reset.
 * An access that starts in the first cycle after the core reset ends is served
   normally.
 

@@ -91,7 +91,13 @@ pass one more register, so both streams have passed exactly two registers
 between the top pins and the capture logic.
 
 The partition counts the samples of each stream from reset in two 16-bit
-counters, ``ref_count`` and ``obs_count``, that wrap.
+counters, ``ref_count`` and ``obs_count``, that wrap. After a reset both count
+the strobes that the top pins present at the third rising ``clk_core`` edge
+after the first edge that samples ``rst_core_n`` high, and at every edge after
+it, the same for both streams: the observation strobe reaches the capture unit
+one register later than the reference strobe, so ``obs_count`` starts one
+cycle after ``ref_count``. A delay can therefore differ by one sample from one
+reset to the next when a receiver's two strobes fall in different cycles.
 
 Capture
 ~~~~~~~
@@ -100,8 +106,8 @@ On ``ctl_trig`` the partition latches ``ctl_branch`` (stream 0) and ``ctl_nbr``
 (streams 1 to 3 in bits [2:0], [5:3] and [8:6]). A trigger that arrives while
 the partition is busy is ignored.
 
-The capture starts at the first observation sample after the trigger, sample
-y[0]. The reference origin x[0] is the last reference sample that arrived at or
+The capture starts at sample y[0]: y[0] is the first observation sample whose
+strobe is at the top pins in the cycle of ``fbrx_trig`` or later. The reference origin x[0] is the last reference sample that arrived at or
 before y[0], held in a register, so the pairing does not depend on the
 trigger's cycle. If a reference sample and y[0] arrive in the same cycle, that
 reference sample is the origin. The partition then stores y[0] to y[1023] and
@@ -248,7 +254,8 @@ The table is double-buffered for each branch. The eight words go to the bank
 that does not hold that branch's latest results, and the branch's bank pointer
 flips in the cycle after the last word is written. A host read of a branch
 always returns its latest complete set. The sequence number counts the branch's
-completed results since reset, modulo 256. After reset no branch has results,
+completed results since reset, modulo 256. The first set after a reset carries
+sequence number 1. After reset no branch has results,
 and a read returns zero.
 
 When the eight words are written, ``ctl_done`` pulses for one cycle and
@@ -299,7 +306,7 @@ receiver is not held, and the trigger spacing allows it.
 Trigger spacing
   No two triggers, of any receivers, come closer than 216 observation samples
   plus ``STAGGER``, counted on the ``obs_valid`` of the receiver that was
-  triggered last. The solver needs 400 cycles and a sample takes at least two
+  triggered last, from its sample y[0]. The solver needs 400 cycles and a sample takes at least two
   clocks, so 208 samples keep any two capture ends 416 cycles apart at any
   strobe pattern. Eight samples are a margin for the receivers' phases. The
   spacing is counted in samples, not clocks, so a change of strobe rate or a
