@@ -475,16 +475,12 @@ if {$loose > 0} {
 
 # Route the changed nets
 # The incremental route leaves the guides of the untouched nets where they
-# are, so a changed net can end on an edge that is already full, which
-# would stop the route with GRT-0116. The detailed router below lays every wire again, and the stage fails unless it
-# ends with no violation and every net routed, so the global route may end
-# congested here; its congestion report is written and its overflow printed.
-utl::teeStringBegin
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${stage}_congestion.rpt
-set log [utl::teeStringEnd]
-set overflow "not reported"
-regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> horizontal vertical overflow
-puts "eco: incremental global route overflow $overflow"
+# are, so a changed net can end on an edge that is already full. The route
+# then ends congested (GRT-0115, a warning under -allow_congestion, and it
+# writes no congestion report). The detailed router below lays every wire
+# again, and the stage fails unless it ends with no violation and every net
+# routed.
+global_route -end_incremental -allow_congestion
 
 # Detailed route
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
