@@ -40,9 +40,11 @@ if {$::dcs_level eq "dcs_part"} {
   # outline
   # The core is the whole die, frozen at 132.192 x 181.440 um: the planned
   # 110 x 151 um grown at its aspect ratio until the two-unit scan netlist
-  # (23,909 um2 needed) starts at 53% of the free area. Should a netlist
-  # need more, both sides grow by the same factor, so that the macro
-  # columns keep their order, and the stage warns.
+  # of the RTL freeze (23,909 um2 needed) started at 53% of the free area.
+  # The plan fixes the outline at the freeze and lets no partition grow,
+  # since the top's die is sized from it. A netlist that needs more than
+  # the outline at 53% starts at a higher utilization, and the stage warns;
+  # the floorplan check fails it over 55%.
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -55,10 +57,7 @@ if {$::dcs_level eq "dcs_part"} {
   set die_height 181.440
   set needed [expr {[dcs_cell_area] / $target_utilization + $macro_area}]
   if {$needed > $die_width * $die_height} {
-    set scale [expr {sqrt($needed / ($die_width * $die_height))}]
-    set die_width [expr {ceil($die_width * $scale / 0.432) * 0.432}]
-    set die_height [expr {ceil($die_height * $scale / 2.16) * 2.16}]
-    utl::warn FLW 13 [format "scan netlist needs %.0f um2 at 53%%, outline grows to %.3f x %.3f um" \
+    utl::warn FLW 13 [format "scan netlist needs %.0f um2 at 53%%, more than the frozen %.3f x %.3f um outline" \
       $needed $die_width $die_height]
   }
   # The core stands two rows inside the die at the south and north edges,
