@@ -10,23 +10,32 @@ its register port on ``clk_reg``. Port behavior and the register map are in
 the *Plecotus-DCS interface*, and the sizes and budgets are derived in the
 *Plecotus-DCS implementation plan*.
 
-The block is not signed off, and it is being rebuilt with two MAC units in
-each partition. The two-unit build has not yet been routed, so every
-measured figure in these notes comes from the last full build, at three MAC
-units, and names the run record under ``runs/`` that holds it. Each figure
-stands in one table row, so that the row can be replaced when the two-unit
-build reaches the same stage. The outline, the pin positions and the scan
-chain lengths will all change with the new build.
+The released block is release 1.0 (tag ``v1.0``), built with two MAC units
+in each partition. Both levels read SIGNOFF PASS on it from an empty build
+(``runs/closure-1.rst``), and again under the release bars with the locked
+limits compared (``runs/release-1.rst``). Its three open closure targets
+stand in ``signoff/pending``, and the README lists them. Every figure in
+these notes is that of release 1.0 and names the run record under ``runs/``
+that holds it, unless it says otherwise.
+
+Release 1.0 has a fault in its partitions: after a reset, a partition's
+two sample counters start one pin cycle apart, so when a receiver's two
+strobes come in one cycle the delay word can read one sample (256) high
+until the next reset. The RTL corrects it (both counters count the strobes
+from the third ``clk_core`` edge after the first edge that samples
+``rst_core_n`` high, *Plecotus-DCS implementation plan*, "Inputs and
+registers"). The partition with the correction passes sign-off
+(``runs/capture-fix-1.rst``), and no top has yet been built on it.
 
 ==============================  ==========================  ===========================
-Figure                          Three-unit build            Source
+Figure                          Release (two units)         Source
 ==============================  ==========================  ===========================
-die                             621.984 x 465.120 um        ``runs/top-place-4.rst``
-partition outline               142.992 x 196.560 um        ``runs/top-place-4.rst``
-partition origins (x)           7.008, 162.000, 316.992,    DEF of route 4
-                                471.984 um
-partition origins (y)           12.000 um (south row),      DEF of route 4
-                                220.560 um (north row)
+die                             597.696 x 459.240 um        ``runs/top-place-8.rst``
+partition outline               132.192 x 181.440 um        ``runs/part-synth-mac2.rst``
+partition origins (x)           25.920, 170.112, 314.304,   ``flow/scripts/floorplan.tcl``,
+                                458.496 um                  checked by its stage
+partition origins (y)           12.000 um (south row),      same
+                                205.440 um (north row)
 ==============================  ==========================  ===========================
 
 Hand-off views
@@ -78,32 +87,40 @@ The SDC files source the sign-off tool's ``/opt/signoff/sdc.tcl``, whose
 ``at_mean_arrival`` gives each port budget a reference pin at the mean clock
 arrival of the block's registers (see *Port budgets*). Where that file is
 absent, define ``at_mean_arrival`` to return ``-clock CLOCK -reference_pin
-PIN`` for a register clock pin at the mean arrival, or time the block against
-the mean arrivals given below.
+PIN`` for a register clock pin at the mean arrival.
+
+The SDC files hold ``scan_en`` by case analysis (0 in functional mode, 1 in
+shift mode) only when ``SIGNOFF_MODE`` is set in the environment. Set it, or
+give the same case analysis yourself, when you time the block.
 
 Pins and layers
 ---------------
 
 Pins are placed by ``flow/scripts/pins.tcl``. Pins on the north and south
 edges are on M5, pins on the west edge on M4, at least 0.096 um apart. The
-positions below are those of route 4 (three units, ``runs/top-route-4.rst``),
-read from its DEF.
+positions below are pin centres read from the floorplan of the top built
+at commit a487e1f on the partition with the counter fix
+(``runs/capture-fix-1.rst``). The script places them by rule from the
+frozen outlines and the partition's pin order, which release 1.0 shares,
+and that partition's pins stand where the partition table below, taken
+from release 1.0, puts them; release 1.0's own DEF was not at hand to
+compare with.
 
 ========================================================  =====  =====  ================================
-Top pins                                                  Edge   Layer  Position (um, route 4)
+Top pins                                                  Edge   Layer  Position (um)
 ========================================================  =====  =====  ================================
-``ref_data``, ``ref_valid`` of receivers k and k+4        south  M5     x 57.9 to 107.1 under column 0,
-                                                                        209.4 to 258.7 under column 1,
-                                                                        364.4 to 413.6 under column 2,
-                                                                        519.4 to 568.7 under column 3
-``obs_data``, ``obs_valid`` of receivers 0 to 3           west   M4     y 91.5 to 101.0
-``obs_data``, ``obs_valid`` of receivers 4 to 7           west   M4     y 227.8 to 237.3
-``scan_in``, ``scan_out`` of chains 0 to 31               north  M5     x 47.1 to 60.4, 202.2 to 215.4,
-                                                                        357.1 to 370.4, 512.2 to 525.4,
+``ref_data``, ``ref_valid`` of receivers k and k+4        south  M5     x 52.1 to 140.4 under column 0,
+                                                                        196.3 to 284.9 under column 1,
+                                                                        340.5 to 428.8 under column 2,
+                                                                        484.7 to 573.0 under column 3
+``obs_data``, ``obs_valid`` of receivers 0 to 3           west   M4     y 1.5 to 100.5
+``obs_data``, ``obs_valid`` of receivers 4 to 7           west   M4     y 145.9 to 245.0
+``scan_in``, ``scan_out`` of chains 0 to 31               north  M5     x 43.6 to 45.9, 187.8 to 190.0,
+                                                                        331.7 to 334.6, 476.0 to 478.4,
                                                                         over columns 0 to 3
-``reg_*``, ``clk_reg``, ``rst_reg_n``, chain 34           north  M5     x 295.6 to 303.9
-``clk_core``, ``rst_core_n``, ``scan_en``, chains 32, 33  north  M5     x 310.9 to 317.0
-``fbrx_sel``, ``fbrx_trig``                               north  M5     x 318.0 to 351.9
+``reg_*``, ``clk_reg``, ``rst_reg_n``, chain 34           north  M5     x 281.3 to 291.8
+``clk_core``, ``rst_core_n``, ``scan_en``, chains 32, 33  north  M5     x 298.7 to 304.8
+``fbrx_sel``, ``fbrx_trig``                               north  M5     x 305.9 to 329.0
 ``VDD``, ``VSS``                                          die    M9     straps over the die, see *Power*
 ========================================================  =====  =====  ================================
 
@@ -111,7 +128,7 @@ The partition's pins stand where the top's wires arrive. Its streams enter
 on the south edge, its service pins leave on the north edge.
 
 ===========================================  =====  =====  ===========================
-Partition pins (``dcs_part.lef``)            Edge   Layer  Position (um, two units)
+Partition pins (``dcs_part.lef``)            Edge   Layer  Position (um)
 ===========================================  =====  =====  ===========================
 ``obs_data``, ``obs_valid``                  south  M5     x 17.7 to 26.1
 ``ref_data``, ``ref_valid``                  south  M5     x 26.3 to 114.4
@@ -124,8 +141,7 @@ Partition pins (``dcs_part.lef``)            Edge   Layer  Position (um, two uni
 The partition's pin order is one list in ``flow/scripts/pin_plan.tcl``. The
 top places each tap pin under the partition pin that it reads from the
 abstract, the south-row bit just west of it and the north-row bit just
-east, so that the two levels cannot drift apart. The top's pin positions
-above are those of route 4 and move with the two-unit floorplan.
+east, so that the two levels cannot drift apart.
 
 ==========  ====================================================================
 Layers      Use
@@ -241,17 +257,6 @@ derate on cells and nets. In shift mode every port is budgeted 5 ns of the
 10 ns period on each side. The resets are bounded to one clk_core period
 from the pin to their synchronizers, with no hold check.
 
-The mean arrivals of route 4 are read from the report of top sign-off 3
-(``runs/top-signoff-3.rst``), whose clock check held every port register
-within 29.5 ps of the mean at SS (limit 47.15 ps, 5% of the period).
-
-=========  ==========  ==========  ==========
-Clock      SS (ps)     TT (ps)     FF (ps)
-=========  ==========  ==========  ==========
-clk_core   636.6       494.1       409.9
-clk_reg    103.0       76.0        61.0
-=========  ==========  ==========  ==========
-
 Inside the block, the partition's own budgets follow from these. Its tap
 inputs get 490 ps, the top's 400 ps plus the top wire, and every other port
 470 ps, with a 10 fF load on its outputs.
@@ -270,28 +275,27 @@ port*.
 Power
 -----
 
-The top's grid has M8 (horizontal) and M9 (vertical) straps of 1.6 um,
-each rail at a pitch of 20 um, joined through M7 to the partitions' M6
-straps. The block's static IR drop is read with the supply fed at one point
-of each rail on a 50 um array, on that rail's nearest M9 strap (108 points
-a rail, ``signoff/dcs_top.sources.toml``). These points stand in for the
-chip's bumps, so your bumps or chip grid must feed the M9 straps at that
-pitch or closer.
+The top's grid has M8 (horizontal) and M9 (vertical) straps of 2.0 um, each
+rail at a pitch of 6.0 um, joined through M7 to the partitions' M6 straps
+(``flow/scripts/top_pdn.tcl``). The block's static IR drop is read with the
+supply fed at one point of each rail on a 50 um array, on that rail's
+nearest M9 strap (108 points a rail, ``signoff/dcs_top.sources.toml``).
+These points stand in for the chip's bumps, so your bumps or chip grid must
+feed the M9 straps at that pitch or closer.
 
 The specification limits the static drop to 3% at SS, split as 1% inside
 each partition and 2% at the top, with 2 mW counted for each of the 88
 SRAMs. The figures below rest on that assumed SRAM power.
 
 =========  =====  ==================================  ===========================
-Level      Share  Measured at SS (three units)        Run
+Level      Share  Measured at SS (release 1.0)        Run
 =========  =====  ==================================  ===========================
-dcs_part   1%     0.31% (1.95 mV on VSS)              ``runs/part-signoff-5.rst``
-dcs_top    2%     4.64% on VDD (29.3 mV at            ``runs/top-signoff-3.rst``
-                  ``u_part3``), 4.08% on VSS
+dcs_part   1%     0.31% (1.95 mV), ideal supplies     ``runs/part-signoff-7.rst``
+                  on the M6 pins
+dcs_top    2%     1.03% (6.50 mV)                     ``runs/top-signoff-7.rst``
 =========  =====  ==================================  ===========================
 
-The top misses its share, which stands as an open item of its sign-off
-(``signoff/pending``).
+Both levels are within their shares.
 
 Scan
 ----
@@ -306,15 +310,23 @@ from ``scan_en``, so the clocks run during shift.
 The scan flop (SDFH) has only a QN output, so the data inverts at every
 flop, and a chain with an odd number of flops inverts from end to end. Take
 the order and the inversions from the final netlists when you generate
-patterns. The lengths below were printed by ``make check-scan-top`` on route
-4, which shifted every chain its length (``runs/top-signoff-3.rst``).
+patterns. The lengths below were printed by the stages that stitch the
+chains: the partition's placement (chain 0 of release 1.0's partition,
+``runs/part-place-4.rst``; the four chains of the partition with the
+counter fix, its floorplan check in ``runs/capture-fix-1.rst``) and the
+top's placement at commit a487e1f (``runs/capture-fix-1.rst``), whose
+netlist and scan stitching are those of release 1.0. The release's other
+partition chains follow from its 7,383 partition flops and were not
+printed on their own.
 
 ====================  ==========================  ===============
-Chains                Flops each (three units)    End to end
+Chains                Flops each                  End to end
 ====================  ==========================  ===============
-4k                    2,305                       inverting
-4k+1 to 4k+3          2,306                       not inverting
-32 and 33             2,036                       not inverting
+4k                    1,845 (release 1.0),        inverting,
+                      1,846 (counter fix)         not inverting
+4k+1 to 4k+3          1,846                       not inverting
+32                    2,017                       inverting
+33                    2,018                       not inverting
 34                    85                          inverting
 ====================  ==========================  ===============
 
@@ -329,11 +341,6 @@ before you rely on the view's figure for it.
 =========================  ===================================================
 Build                      Liberty view against flat timing
 =========================  ===================================================
-three units, route 4       not compared path by path; the worst setup path
-                           (``ref_data[1086]`` into ``u_part4``) reads
-                           -2.42 ns at SS in sign-off with the view and
-                           -3,497.5 ps flat, at its register inside the
-                           partition (``runs/top-signoff-3.rst``)
 two units, route 6 final   ``make view-accuracy`` at ``u_part4``'s 516 pins:
                            the view is up to 72.3 ps optimistic for setup at
                            SS on an input (``ctl_nbr[2]``) and up to 47.0 ps

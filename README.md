@@ -21,7 +21,24 @@ is in `runs/dcs_part_route.png` (`runs/part-route-4.rst`).
 
 ## Status
 
-Both levels pass sign-off, but the design is not signed off against
+The RTL corrects a fault of release 1.0 that its layout still carries:
+after a reset the partition's observation counter started one pin cycle
+before its reference counter, so with both strobes in one cycle the delay
+word read one sample high until the next reset. Both counters now count
+from the same pin cycle (`rtl/dcs_capture.sv`, `doc/plan.rst`, "Inputs and
+registers"), and the bench run `test=reset_strobe` fails on the earlier
+capture unit and passes on this one. The layout has been brought up to it
+in the partition only: rebuilt from an empty build at commit a487e1f in its
+frozen outline, where it starts at 54.3% utilization against the planned
+53%, it reads SIGNOFF PASS dcs_part with 29 checks and the locked limits
+compared, at setup +1.1 ps (SS) and hold +6.9 ps (FF), and its own checks
+pass (`check-reset-x`, `check-scan-part`, `part-check`,
+`check-cells-part`). The top has not been rebuilt on it, so no top with the
+correction has been routed or signed off (`runs/capture-fix-1.rst`).
+Every other layout and sign-off figure below is that of the build before
+the correction (release 1.0) unless it says otherwise.
+
+Both levels of that build pass sign-off, but the design is not signed off against
 every closure target, because three of them stay open in
 `signoff/pending`: the partition views' accuracy against flat timing, the
 flat clock insertion (0.7 ps over 570 ps) and the partition's tree budget.
@@ -100,16 +117,16 @@ What keeps the design open:
 | branch cycles (workload, worst branch) | 43,500 at two units | 42,766 | bench run `test=workload,mask=85`, `runs/bench-mac2.rst` |
 | branch cycles, one receiver at 1 sample in 3 clocks | recorded | 42,765 | bench run `test=spacing`, same record |
 | branch cycles, strobe rate changed after the triggers | 43,500 | 42,774 | bench run `test=rate`, same record |
-| testbench | BENCH PASS, 12 runs at most | passes at both levels | `runs/bench-mac2.rst`, CI |
+| testbench | BENCH PASS, 12 runs at most | passes at both levels, 12 runs with `test=reset_strobe` (commit a13f5c6) | `runs/bench-mac2.rst`, `runs/capture-fix-1.rst`, CI |
 | line and branch coverage | 90% | partition 99.5% and 99.5%, top 98.6% and 98.0% | `signoff run --only coverage`, CI |
 | mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 and 15 of 20; top 28 of 30 and 19 of 20 | `runs/bench-mac2.rst`, CI |
-| partition cells (synthesized) | 65,000 planned, 130,000 bar | 68,298 | `runs/part-synth-mac2.rst` |
+| partition cells (synthesized) | 65,000 planned, 130,000 bar | 68,298 at the freeze; 69,644 with the counter fix | `runs/part-synth-mac2.rst`, `runs/capture-fix-1.rst` |
 | top cells (synthesized) | 36,000 planned, 72,000 bar | 35,831 | `runs/top-rtl-buses.rst` |
 | partition outline at 53%, die area | 28,107 um2 at most | 132.192 x 181.440 um (23,985 um2) | `runs/part-synth-mac2.rst` |
 | partition placed WNS at SS, no tree | -47 ps or better | +40.9 ps after global route | `runs/part-place-4.rst` |
 | partition tree, pin to every sink at SS | 320 ps at most, flops within 50 ps, SRAMs 0 to 20 ps ahead of their flops | flops 313.5 to 346.7 ps (33.2 ps), SRAMs -7.6 to +12.7 ps against their flops, misses | `runs/part-cts-2.rst` |
-| partition setup / hold, final database | 0 ps | +11.0 ps at SS / +9.1 ps at FF | `runs/part-route-4.rst` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (commit bfe9a0e); from the empty build, SIGNOFF PASS, 28 checks, lock not applicable there (commit 7510a3a); in one `make signoff` from an empty build, SIGNOFF PASS, 29 checks with the lock compared (commit e05af83) | `runs/part-signoff-7.rst`, `runs/closure-1.rst`, `runs/flow-speed-1.rst` |
+| partition setup / hold, final database | 0 ps | +11.0 ps at SS / +9.1 ps at FF; with the counter fix, +1.1 ps / +6.9 ps (commit a487e1f) | `runs/part-route-4.rst`, `runs/capture-fix-1.rst` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (commit bfe9a0e); from the empty build, SIGNOFF PASS, 28 checks, lock not applicable there (commit 7510a3a); in one `make signoff` from an empty build, SIGNOFF PASS, 29 checks with the lock compared (commit e05af83); with the counter fix at the frozen outline, from an empty build, SIGNOFF PASS, 29 checks with the lock compared (commit a487e1f) | `runs/part-signoff-7.rst`, `runs/closure-1.rst`, `runs/flow-speed-1.rst`, `runs/capture-fix-1.rst` |
 | top die | 300,000 um2, aspect 1.3 to 1.5, channels 12 um | 597.696 x 459.240 um (274,486 um2, 1.301), channels 12 um | `runs/top-place-8.rst` |
 | top placement, global-route overflow | 0 | 0 (placement-stage abstract) | `runs/top-place-8.rst` |
 | top placed WNS at SS | -47 ps or better | -306.3 ps with ideal clocks (scan inputs), misses | `runs/top-place-8.rst` |
@@ -125,12 +142,29 @@ What keeps the design open:
 | no control output unknown after reset | pass | pass at both levels (CI) | `scripts/check_reset_x.sh` |
 
 Open (`signoff/pending`): the partition views' accuracy against flat
-timing, the flat insertion 0.7 ps over the closure target, and the
+timing, the flat insertion 0.7 ps over the closure target, the
 partition's insertion (26.7 ps over its 320 ps) with five SRAMs clocked
-after their input flops.
+after their input flops, and, for the partition with the counter fix,
+its start at 54.3% utilization in the frozen outline against 53%.
 
 ## Known weaknesses
 
+- Release 1.0 carries the capture counter fault described under Status;
+  its delay word can read one sample high after a reset.
+- The twelve bench runs took 43 to 55 s together on a loaded machine with
+  `test=reset_strobe` (24.1 to 31.2 s before it, `runs/bench-mac2.rst`),
+  over the 40 s that the sign-off tool asks for, so its gate-level and
+  mutant runs take longer.
+- The partition with the counter fix starts at 54.3% of its free area in
+  the frozen outline, and its tree reached its flops at 327.3 to 375.9 ps
+  at SS on placement parasitics, against 313.5 to 346.7 ps for the release
+  (`runs/capture-fix-1.rst`). With the top's tree at about 240 ps to the
+  partition pins, the flat insertion may come near the specification's
+  600 ps once the top is built on it.
+- The partition's ECO stage lets its incremental global route end
+  congested, because that route cannot move the untouched nets' guides;
+  the detailed route that follows must end with no violation
+  (`runs/capture-fix-1.rst`).
 - The partition's tree misses its 320 ps budget by 26.7 ps at the flops,
   and five SRAMs are clocked 3.2 to 12.7 ps after their input flops
   against a budget of 0 to 20 ps before them (`runs/part-cts-2.rst`).
@@ -208,7 +242,9 @@ after their input flops.
   `runs/closure-1.rst`). The run at e05af83 reached the top's sign-off
   after 3 h 37 min and was stopped in it after 75 min, at the end of its
   window (`runs/flow-speed-1.rst`); a whole run should now take about
-  5 hours.
+  5 hours. The run at 39d5b07 with the counter fix stopped in the
+  partition's ECO stage and, continued at a13f5c6, in the top's floorplan
+  (`runs/capture-fix-1.rst`).
 - Flat timing was seen to lose the coupling capacitance that the
   partition's SPEF puts on a port node (4.3 fF at `res_rdata[7]`,
   `runs/views-accuracy-2.rst`). The partition's SS SPEF has such coupling
@@ -313,7 +349,7 @@ missing, empty or older than its database.
 
 ## Release
 
-Release 1.0 is tagged `v1.0`. Its figures come from `make signoff` at
+Release 1.0 is tagged `v1.0` (commit b252b15). Its figures come from `make signoff` at
 commit 7510a3a on the build from an empty folder (`runs/closure-1.rst`),
 which gave SIGNOFF PASS dcs_part and SIGNOFF PASS dcs_top. Under the
 release bars, on the same databases and with the locked limits compared,
@@ -324,8 +360,11 @@ SIGNOFF PASS dcs_top with 30 checks (`runs/release-1.rst`, commit
 stage of `make signoff` uses the new target, and sign-off consults the
 pending list only for a check that fails.
 
+Release 1.0 carries the capture counter fault that the RTL now corrects
+(see Status); no release has been made since.
+
 The design is released but not signed off against every closure target.
-Three targets stay open in `signoff/pending` with their best figures and
+Three targets of the release stay open in `signoff/pending` with their best figures and
 causes: the partition views' accuracy against flat timing, the flat clock
 insertion (570.7 ps against 570 ps) and the partition's tree budget. The
 hand-off carries the scalar partition views that the top was built and
