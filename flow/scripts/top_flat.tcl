@@ -9,13 +9,14 @@
 #   2. hold at FF, with those swaps in place: a buffer goes in front of each
 #      top register input under the hold target;
 #   3. setup at SS again with every edit, as a check of the hold buffers.
-# The edits are then made in the database. The new and resized cells are
-# legalized alone; the nets of every cell that moved or changed size, and
-# the split nets, lose their wires and are routed again (top_drv.tcl's
-# routing run). The stage fails on any router violation, then extracts and
-# times the result through the views at every corner. A second round of
-# setup at SS on the routed wires swaps thresholds alone, which changes no
-# wire, and the result is timed flat at SS and FF.
+# The edits are then made in the database, with a repeater on each pin that
+# the slew stage left over the slew limit (a wire across a partition). The
+# new and resized cells are legalized alone; the nets of every cell that
+# moved or changed size, and the split nets, lose their wires and are routed
+# again (top_drv.tcl's routing run). The stage fails on any router
+# violation, then extracts and times the result through the views at every
+# corner. A second round of setup at SS on the routed wires swaps thresholds
+# alone, which changes no wire, and the result is timed flat at SS and FF.
 
 source $::env(DCS_ROOT)/flow/scripts/common.tcl
 
@@ -204,6 +205,122 @@ foreach edit $edits {
       puts "top_flat: [$inst getName] in front of $pin, nets $old_net and $new_net"
     }
   }
+}
+
+# 4a: pins that the slew stage left over the slew limit
+# The slew stage puts its repeater halfway along the wire, or beside a
+# partition at the driver's or the pin's coordinate, and leaves a wire that
+# runs across a whole partition with no clear spot. Such a repeater goes to
+# the nearest row clear of the partition straight south or north of the
+# midpoint, or west or east of it, which splits the wire in two shorter
+# ones. The pins are read from the slew stage's own reports, at every
+# corner; a report that is missing fails the stage.
+set drv_tag [file rootname [file tail $::env(DCS_IN)]]
+set slew_pins {}
+foreach corner {SS TT FF} {
+  set report $report_dir/${drv_tag}_${corner}_drv.rpt
+  if {![file exists $report]} {
+    utl::error FLW 160 "$report was not written by the slew stage"
+  }
+  set fh [open $report]
+  set section ""
+  foreach line [split [read $fh] \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+      continue
+    }
+    if {$section eq "slew" && [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      if {$pin ni $slew_pins} {
+        lappend slew_pins $pin
+      }
+    }
+  }
+  close $fh
+}
+puts "top_flat: [llength $slew_pins] pins over the slew limit after the slew stage"
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {2 * $dbu}]
+    lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+proc macro_at {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+set core_box [$block getCoreArea]
+
+set slew_count 0
+foreach pin $slew_pins {
+  lassign [split $pin /] iname mterm
+  set inst [$block findInst [db_name $iname]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 161 "slew pin $pin is not an instance pin"
+  }
+  set net [[$inst findITerm $mterm] getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]] > 0 || [[[$driver getInst] getMaster] isBlock]} {
+    puts "top_flat: slew pin $pin is driven by a port or a partition, left as it is"
+    continue
+  }
+  set dbox [[$driver getInst] getBBox]
+  set lbox [$inst getBBox]
+  set mx [expr {([$dbox xMin] + [$dbox xMax] + [$lbox xMin] + [$lbox xMax]) / 4}]
+  set my [expr {([$dbox yMin] + [$dbox yMax] + [$lbox yMin] + [$lbox yMax]) / 4}]
+  set spot [list $mx $my]
+  set box [macro_at $mx $my]
+  if {$box ne ""} {
+    # the nearest point clear of the partition, inside the core
+    lassign $box x0 y0 x1 y1
+    set best ""
+    foreach candidate [list [list $mx $y0] [list $mx $y1] [list $x0 $my] [list $x1 $my]] {
+      lassign $candidate cx cy
+      if {$cx <= [$core_box xMin] || $cx >= [$core_box xMax] || $cy <= [$core_box yMin] || $cy >= [$core_box yMax]} {
+        continue
+      }
+      if {[macro_at $cx $cy] ne ""} {
+        continue
+      }
+      set distance [expr {abs($cx - $mx) + abs($cy - $my)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $cx $cy]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 163 "no clear spot for a repeater on [$net getName]"
+    }
+    set spot [lrange $best 1 2]
+  }
+  set name flat_slew${slew_count}_
+  set location [list [expr {double([lindex $spot 0]) / $dbu}] [expr {double([lindex $spot 1]) / $dbu}]]
+  set old_net [$net getName]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0] -load_pins [get_pins $pin] \
+    -location $location -buffer_name $name -net_name ${name}net
+  # The resizer appends a number to the names that it is given.
+  set cells [get_cells -quiet ${name}*]
+  if {[llength $cells] != 1} {
+    utl::error FLW 164 "the repeater $name was not found once: [llength $cells] cells"
+  }
+  set rep [$block findInst [get_full_name $cells]]
+  set new_net [[[$rep findITerm Y] getNet] getName]
+  lappend changed [$rep getName]
+  lappend split_nets $old_net $new_net
+  incr slew_count
+  puts [format "top_flat: %s on %s, %s at %.1f %.1f, nets %s and %s" $pin $old_net [$rep getName] \
+    {*}$location $old_net $new_net]
 }
 
 # Legalize the new and resized cells alone
