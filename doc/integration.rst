@@ -25,7 +25,10 @@ until the next reset. The RTL corrects it (both counters count the strobes
 from the third ``clk_core`` edge after the first edge that samples
 ``rst_core_n`` high, *Plecotus-DCS implementation plan*, "Inputs and
 registers"). The partition with the correction passes sign-off
-(``runs/capture-fix-1.rst``), and no top has yet been built on it.
+(``runs/capture-fix-1.rst``, ``runs/closure-2.rst``). A top built on it
+was routed through its slew stage, but flat timing there misses setup at
+the partition inputs by up to 118.5 ps at SS, and that top has not been
+finished or signed off (``runs/closure-2.rst``).
 
 ==============================  ==========================  ===========================
 Figure                          Release (two units)         Source

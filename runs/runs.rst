@@ -71,8 +71,16 @@ capture-fix-1, grown   dcs_part  sign-off     +9.9       0           +7.8 FF   0
 capture-fix-1, grown   dcs_top   floorplan,   not timed  not timed   n/a       n/a       not routed  n/a
                                  stopped
 capture-fix-1, frozen  dcs_part  sign-off     +1.1       0           +6.9 FF   0         0 (router)  9,620.0
+closure-2              dcs_top   flat-timed   -96.1      -401.0      -3.2 SS   0         0 (router)  not read
+                                 ECO,
+                                 stopped
 =====================  ========  ===========  =========  ==========  ========  ========  ==========  ========================
 
 Records: ``part-synth-mac.rst``, ``part-place-1.rst``, ``part-synth-abc.rst``,
 ``part-place-2.rst``, ``part-place-3.rst``, ``top-place-1.rst``,
-``top-place-2.rst``, ``top-place-3.rst``, ``top-place-4.rst`` (placements 4 to 6), ``top-cts-1.rst``, ``top-route-1.rst``, ``top-signoff-1.rst``, ``part-route-3.rst``, ``part-signoff-3.rst``, ``part-eco-1.rst``, ``part-gatesim-1.rst``, ``part-route-1.rst``, ``part-route-2.rst``, ``top-route-2.rst`` (placement 7, its tree and the stopped route), ``part-eco-2.rst``, ``part-eco-3.rst``, ``part-signoff-4.rst``, ``top-route-3.rst`` (repair on the guides and the route), ``top-signoff-2.rst``, ``part-signoff-5.rst`` (both levels rebuilt from synthesis), ``top-cts-3.rst`` (the trunk), ``top-route-4.rst``, ``top-signoff-3.rst``, ``top-floorplan-5.rst`` (regions sized from the crossing count, placements A to G on the placement-stage abstract), ``top-place-8.rst`` (placements A to D on the merged buses), ``part-synth-mac2.rst``, ``part-place-4.rst``, ``part-cts-2.rst`` (the designed tree), ``part-route-4.rst``, ``bench-mac2.rst``, ``top-rtl-buses.rst``, ``top-ir-1.rst``, ``top-cts-4.rst`` (the H-tree, judged on route 4's placement and on placement 8's floorplan), ``top-eco-1.rst`` (stopped in its detailed route), ``views-accuracy-1.rst``, ``top-cts-5.rst`` (the H-tree on the routed two-unit partition), ``part-signoff-6.rst``, ``part-signoff-7.rst`` (SIGNOFF PASS), ``top-cts-6.rst`` (one branch a buffer), ``top-route-5.rst`` (route, flat timing and sign-off 4 on the two-unit partition), ``top-eco-2.rst`` (stalled detailed route), ``top-route-6.rst`` (the M7 lattice, route 6 and ECO 3), ``top-signoff-5.rst`` (the top's threshold-swap stage and the scan outputs' false path; the WNS of this row and the next is the flow's, which still times ``scan_out`` in functional mode), ``top-signoff-6.rst`` (the slew stage, sign-off 6 and flat timing), ``part-release-1.rst`` (the partition under the release bars), ``top-signoff-7.rst`` (the flat-timed ECO stage, flat timing passing, sign-offs 7 and 8; the WNS of its row is the flow's own, which still times ``scan_out`` in functional mode, while flat timing reads +8.3 ps), ``clean-1.rst`` (both levels rebuilt from an empty build to the same final netlists; sign-offs not yet run), ``views-accuracy-2.rst`` (partition views with slew tables, not yet used by the top), ``closure-1.rst`` (the empty build's sign-offs and checks: SIGNOFF PASS at both levels; the WNS of its row is the top's sign-off figure), ``release-1.rst`` (both levels under the release bars with the lock compared: SIGNOFF PASS), ``flow-speed-1.rst`` (where the wall time of ``make signoff`` goes; the router's thread count, the flat-timed ECO rerun to the same database, the new layout of ``make signoff`` and its runs from an empty build; the WNS of its row is the flow's own), ``capture-fix-1.rst`` (the sample counters' fix and its bench run; the partition rebuilt with it, first on an outline that the floorplan grew, which stopped the top's floorplan on its aspect ratio, then at the frozen outline; the top not rebuilt).
+``top-place-2.rst``, ``top-place-3.rst``, ``top-place-4.rst`` (placements 4 to 6), ``top-cts-1.rst``, ``top-route-1.rst``, ``top-signoff-1.rst``, ``part-route-3.rst``, ``part-signoff-3.rst``, ``part-eco-1.rst``, ``part-gatesim-1.rst``, ``part-route-1.rst``, ``part-route-2.rst``, ``top-route-2.rst`` (placement 7, its tree and the stopped route), ``part-eco-2.rst``, ``part-eco-3.rst``, ``part-signoff-4.rst``, ``top-route-3.rst`` (repair on the guides and the route), ``top-signoff-2.rst``, ``part-signoff-5.rst`` (both levels rebuilt from synthesis), ``top-cts-3.rst`` (the trunk), ``top-route-4.rst``, ``top-signoff-3.rst``, ``top-floorplan-5.rst`` (regions sized from the crossing count, placements A to G on the placement-stage abstract), ``top-place-8.rst`` (placements A to D on the merged buses), ``part-synth-mac2.rst``, ``part-place-4.rst``, ``part-cts-2.rst`` (the designed tree), ``part-route-4.rst``, ``bench-mac2.rst``, ``top-rtl-buses.rst``, ``top-ir-1.rst``, ``top-cts-4.rst`` (the H-tree, judged on route 4's placement and on placement 8's floorplan), ``top-eco-1.rst`` (stopped in its detailed route), ``views-accuracy-1.rst``, ``top-cts-5.rst`` (the H-tree on the routed two-unit partition), ``part-signoff-6.rst``, ``part-signoff-7.rst`` (SIGNOFF PASS), ``top-cts-6.rst`` (one branch a buffer), ``top-route-5.rst`` (route, flat timing and sign-off 4 on the two-unit partition), ``top-eco-2.rst`` (stalled detailed route), ``top-route-6.rst`` (the M7 lattice, route 6 and ECO 3), ``top-signoff-5.rst`` (the top's threshold-swap stage and the scan outputs' false path; the WNS of this row and the next is the flow's, which still times ``scan_out`` in functional mode), ``top-signoff-6.rst`` (the slew stage, sign-off 6 and flat timing), ``part-release-1.rst`` (the partition under the release bars), ``top-signoff-7.rst`` (the flat-timed ECO stage, flat timing passing, sign-offs 7 and 8; the WNS of its row is the flow's own, which still times ``scan_out`` in functional mode, while flat timing reads +8.3 ps), ``clean-1.rst`` (both levels rebuilt from an empty build to the same final netlists; sign-offs not yet run), ``views-accuracy-2.rst`` (partition views with slew tables, not yet used by the top), ``closure-1.rst`` (the empty build's sign-offs and checks: SIGNOFF PASS at both levels; the WNS of its row is the top's sign-off figure), ``release-1.rst`` (both levels under the release bars with the lock compared: SIGNOFF PASS), ``flow-speed-1.rst`` (where the wall time of ``make signoff`` goes; the router's thread count, the flat-timed ECO rerun to the same database, the new layout of ``make signoff`` and its runs from an empty build; the WNS of its row is the flow's own), ``capture-fix-1.rst`` (the sample counters' fix and its bench run; the partition rebuilt with it, first on an outline that the floorplan grew, which stopped the top's floorplan on its aspect ratio, then at the frozen outline; the top not rebuilt), ``closure-2.rst`` (the
+partition signed off again and the top built on it through the slew
+stage; a repeater for a wire across a partition; stopped in the flat-timed
+ECO, whose flat timing misses setup at the partition inputs; the WNS, TNS
+and hold of its row are flat timing's at SS after the ECO's swaps,
+before its edits were made).

@@ -28,15 +28,30 @@ word read one sample high until the next reset. Both counters now count
 from the same pin cycle (`rtl/dcs_capture.sv`, `doc/plan.rst`, "Inputs and
 registers"), and the bench run `test=reset_strobe` fails on the earlier
 capture unit and passes on this one. The layout has been brought up to it
-in the partition only: rebuilt from an empty build at commit a487e1f in its
+in the partition: rebuilt from an empty build at commit a487e1f in its
 frozen outline, where it starts at 54.3% utilization against the planned
 53%, it reads SIGNOFF PASS dcs_part with 29 checks and the locked limits
-compared, at setup +1.1 ps (SS) and hold +6.9 ps (FF), and its own checks
-pass (`check-reset-x`, `check-scan-part`, `part-check`,
-`check-cells-part`). The top has not been rebuilt on it, so no top with the
-correction has been routed or signed off (`runs/capture-fix-1.rst`).
-Every other layout and sign-off figure below is that of the build before
-the correction (release 1.0) unless it says otherwise.
+compared, at setup +1.1 ps (SS) and hold +6.9 ps (FF), at a487e1f and again
+at 95e46aa, and its own checks pass (`check-reset-x`, `check-scan-part`,
+`part-check`, `check-cells-part`; `runs/capture-fix-1.rst`,
+`runs/closure-2.rst`).
+
+The top on that partition is routed through its slew stage (commit
+95e46aa, `runs/closure-2.rst`) but not finished and not signed off. Flat
+timing there misses setup by 118.5 ps at SS before the flat-timed ECO and
+by 96.1 ps after its swaps, on the scheduler's outputs into `u_part3`'s
+input registers and on an observation input of `u_part7`. The top's
+registers are clocked 45 to 66 ps after those partition registers,
+because the tree stage aims them at the middle of the partition view's
+flop insertion, which moved later with the partition's tree, and each of
+those inputs passes five or six hold buffers inside the partition. The
+run was stopped in the flat-timed ECO. The same build showed one wire
+across `u_part0` that the slew stage could not repeat; the flat-timed ECO
+now places a repeater for such a pin at the nearest row clear of the
+partition (commit d157851). So no top with the correction has been signed
+off, and the top's narrowed unread-input waiver has not been through a
+sign-off. Every other layout and sign-off figure below is that of the
+build before the correction (release 1.0) unless it says otherwise.
 
 Both levels of that build pass sign-off, but the design is not signed off against
 every closure target, because three of them stay open in
@@ -82,7 +97,9 @@ slew limit and routes only those nets again, with 0 violations
 (`runs/top-signoff-6.rst`). The flat-timed ECO (`flow/scripts/top_flat.tcl`)
 times the top flat with the partitions' netlists and SPEF, since the views
 read the boundary paths too optimistically, and mends what misses there
-with threshold swaps, stronger sizes and hold buffers on top cells only;
+with threshold swaps, stronger sizes and hold buffers on top cells only
+(since commit d157851 it also puts a repeater on each pin that the slew
+stage left over the slew limit);
 it took flat setup at SS from -49.0 to +8.3 ps and hold at FF from -4.5 to
 +4.1 ps, routing 107 nets again with 0 violations
 (`runs/top-signoff-7.rst`). The functional mode times no path to the scan
@@ -124,9 +141,9 @@ What keeps the design open:
 | top cells (synthesized) | 36,000 planned, 72,000 bar | 35,831 | `runs/top-rtl-buses.rst` |
 | partition outline at 53%, die area | 28,107 um2 at most | 132.192 x 181.440 um (23,985 um2) | `runs/part-synth-mac2.rst` |
 | partition placed WNS at SS, no tree | -47 ps or better | +40.9 ps after global route | `runs/part-place-4.rst` |
-| partition tree, pin to every sink at SS | 320 ps at most, flops within 50 ps, SRAMs 0 to 20 ps ahead of their flops | flops 313.5 to 346.7 ps (33.2 ps), SRAMs -7.6 to +12.7 ps against their flops, misses | `runs/part-cts-2.rst` |
+| partition tree, pin to every sink at SS | 320 ps at most, flops within 50 ps, SRAMs 0 to 20 ps ahead of their flops | flops 313.5 to 346.7 ps (33.2 ps), SRAMs -7.6 to +12.7 ps against their flops, misses; with the counter fix, flops 327.3 to 375.9 ps (48.6 ps), three SRAMs 2.4 to 8.0 ps after their flops, misses | `runs/part-cts-2.rst`, `runs/capture-fix-1.rst` |
 | partition setup / hold, final database | 0 ps | +11.0 ps at SS / +9.1 ps at FF; with the counter fix, +1.1 ps / +6.9 ps (commit a487e1f) | `runs/part-route-4.rst`, `runs/capture-fix-1.rst` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (commit bfe9a0e); from the empty build, SIGNOFF PASS, 28 checks, lock not applicable there (commit 7510a3a); in one `make signoff` from an empty build, SIGNOFF PASS, 29 checks with the lock compared (commit e05af83); with the counter fix at the frozen outline, from an empty build, SIGNOFF PASS, 29 checks with the lock compared (commit a487e1f) | `runs/part-signoff-7.rst`, `runs/closure-1.rst`, `runs/flow-speed-1.rst`, `runs/capture-fix-1.rst` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (commit bfe9a0e); from the empty build, SIGNOFF PASS, 28 checks, lock not applicable there (commit 7510a3a); in one `make signoff` from an empty build, SIGNOFF PASS, 29 checks with the lock compared (commit e05af83); with the counter fix at the frozen outline, from an empty build, SIGNOFF PASS, 29 checks with the lock compared (commit a487e1f, and again at 95e46aa) | `runs/part-signoff-7.rst`, `runs/closure-1.rst`, `runs/flow-speed-1.rst`, `runs/capture-fix-1.rst`, `runs/closure-2.rst` |
 | top die | 300,000 um2, aspect 1.3 to 1.5, channels 12 um | 597.696 x 459.240 um (274,486 um2, 1.301), channels 12 um | `runs/top-place-8.rst` |
 | top placement, global-route overflow | 0 | 0 (placement-stage abstract) | `runs/top-place-8.rst` |
 | top placed WNS at SS | -47 ps or better | -306.3 ps with ideal clocks (scan inputs), misses | `runs/top-place-8.rst` |
@@ -143,8 +160,9 @@ What keeps the design open:
 
 Open (`signoff/pending`): the partition views' accuracy against flat
 timing, the flat insertion 0.7 ps over the closure target, the
-partition's insertion (26.7 ps over its 320 ps) with five SRAMs clocked
-after their input flops, and, for the partition with the counter fix,
+partition's insertion with SRAMs clocked after their input flops (with
+the counter fix, flops at 327.3 to 375.9 ps against 320 ps, and three
+SRAMs after their flops), and, for the partition with the counter fix,
 its start at 54.3% utilization in the frozen outline against 53%.
 
 ## Known weaknesses
@@ -158,9 +176,19 @@ its start at 54.3% utilization in the frozen outline against 53%.
 - The partition with the counter fix starts at 54.3% of its free area in
   the frozen outline, and its tree reached its flops at 327.3 to 375.9 ps
   at SS on placement parasitics, against 313.5 to 346.7 ps for the release
-  (`runs/capture-fix-1.rst`). With the top's tree at about 240 ps to the
-  partition pins, the flat insertion may come near the specification's
-  600 ps once the top is built on it.
+  (`runs/capture-fix-1.rst`). On the top built on it, the tree stage
+  estimates the partitions' flat range at 513.1 to 581.7 ps at SS, over the
+  closure target of 570 ps and within the specification's 600 ps; it was
+  not measured flat (`runs/closure-2.rst`).
+- Some of the partition's inputs from the top pass five or six hold
+  buffers inside it (`u_part3`'s `branch_q` and `nbr_q`, `u_part7`'s
+  `obs_data_q`), which the top's flat-timed ECO cannot mend. At FF the
+  input registers are clocked after the reference register that the
+  input budgets count from (`branch_q[1]` 35.6 ps after it), and the chain
+  leaves 26.7 ps of hold to spare there (`runs/closure-2.rst`).
+- The top's tree stage aims the top's registers at the middle of the
+  partition view's flop insertion, not at the arrival of the partition's
+  boundary registers (`runs/closure-2.rst`).
 - The partition's ECO stage lets its incremental global route end
   congested, because that route cannot move the untouched nets' guides;
   the detailed route that follows must end with no violation
@@ -244,7 +272,10 @@ its start at 54.3% utilization in the frozen outline against 53%.
   window (`runs/flow-speed-1.rst`); a whole run should now take about
   5 hours. The run at 39d5b07 with the counter fix stopped in the
   partition's ECO stage and, continued at a13f5c6, in the top's floorplan
-  (`runs/capture-fix-1.rst`).
+  (`runs/capture-fix-1.rst`). The build of the partition at the frozen
+  outline took three make runs, at a487e1f and 95e46aa, and was stopped in
+  the top's flat-timed ECO (`runs/capture-fix-1.rst`,
+  `runs/closure-2.rst`).
 - Flat timing was seen to lose the coupling capacitance that the
   partition's SPEF puts on a port node (4.3 fF at `res_rdata[7]`,
   `runs/views-accuracy-2.rst`). The partition's SS SPEF has such coupling
