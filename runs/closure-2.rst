@@ -95,7 +95,7 @@ behind ``obs_valid_q[1]``) across the whole of ``u_part0`` at y 50 um to
 scheduler (setup slack +200.2 ps at SS). The slew stage puts its repeater
 at the midpoint, or at the driver's or the pin's coordinate beside a
 partition, and each of those lies over ``u_part0`` or within its 2 um
-margin. Tried in an openroad session on the threshold-swap stage's
+margin. Tried in an openroad run on the threshold-swap stage's
 database and SPEF, a stronger driver (``BUFx16f`` or ``BUFx24`` in place
 of ``BUFx12f_SL``) brought the pin from 335.7 ps to 332.8 ps at best, and
 a smaller load cell (``BUFx8``) to 319.3 ps, 0.7 ps under the limit: the
@@ -179,7 +179,7 @@ Two causes add up, and neither is a top cell that a swap could mend:
   one).
 
 The partition alone, timed at FF on its final database, SPEF and
-functional SDC in an openroad session, shows where the chain comes from:
+functional SDC in an openroad run, shows where the chain comes from:
 the input's budget counts from the reference register at the mean arrival
 (193.8 ps), while ``branch_q[1]`` is clocked at 229.4 ps, so hold repair
 put six ``BUFx2`` (74.0 ps) on ``ctl_branch[1]``, and the path now holds
@@ -221,5 +221,5 @@ What was not run
   narrowed unread-input waiver has not been through a sign-off.
 * ``make view-accuracy`` and ``make handoff`` were not run on this build.
 * The hold buffers behind the partition's inputs and the top's register
-  target were read from the stage's reports and one partition session as
+  target were read from the stage's reports and one openroad run on the partition as
   above; no tree or partition change was tried.
