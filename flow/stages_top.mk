@@ -45,6 +45,20 @@ $(TOP_DIR)/5_3_drv.odb: $(TOP_DIR)/.drv.stamp
 top-drv: $(TOP_DIR)/5_3_drv.odb
 .PHONY: top-drv
 
+# A trial of the clock insertion ECO (top_clock.tcl) on the slew stage's
+# database, written beside it as 5_3_clock.odb. No later stage reads it: the
+# flat-timed ECO reads the slew stage's database.
+$(TOP_DIR)/.clock.stamp: FORCE | $(TOP_DIR)/5_3_drv.odb
+	@$(call stamp,$@,$(TOP_DIR)/5_3_drv.odb $(TOP_DIR)/5_3_drv.spef $(SCRIPTS)/top_clock.tcl $(SCRIPTS)/top_drv.tcl $(SCRIPTS)/common.tcl $(TOP_SDC) $(TOP_VIEWS),$(THREADS))
+
+$(TOP_DIR)/5_3_clock.odb: $(TOP_DIR)/.clock.stamp
+	@echo "== dcs_top: clock (trial)"
+	cd $(DCS_ROOT) && DCS_LEVEL=dcs_top DCS_IN=$(TOP_DIR)/5_3_drv.odb DCS_SPEF=$(TOP_DIR)/5_3_drv.spef \
+		DCS_OUT=$@ $(OPENROAD) $(SCRIPTS)/top_clock.tcl 2>&1 | tee $(TOP_DIR)/5_3_clock.log
+
+top-clock-trial: $(TOP_DIR)/5_3_clock.odb
+.PHONY: top-clock-trial
+
 # Paths across the partition boundary that miss when the top is timed flat,
 # with every partition's final netlist and SPEF, get threshold swaps and
 # stronger sizes (setup), buffers (hold) and repeater chains to partition
