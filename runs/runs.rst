@@ -77,6 +77,10 @@ closure-2              dcs_top   flat-timed   -96.1      -401.0      -3.2 SS   0
 closure-3              dcs_top   GDS,         -0.2       -0.2        +4.0 FF   0         0 (router)  not read
                                  clock pins
                                  open
+closure-4              dcs_top   sign-off,    +0.1       0           +4.0 FF   0         0 (router)  not read
+                                 over the
+                                 insertion
+                                 cap
 =====================  ========  ===========  =========  ==========  ========  ========  ==========  ========================
 
 Records: ``part-synth-mac.rst``, ``part-place-1.rst``, ``part-synth-abc.rst``,
@@ -90,4 +94,8 @@ before its edits were made), ``closure-3.rst`` (repeater chains to the
 partition pins, scan flops sized up and a second threshold-swap pass; the
 top finished with 16 clock pins open, so flat timing fails; the WNS, TNS
 and hold of its row are the flat-timed ECO's own flat timing of its routed
-database).
+database), ``closure-4.rst`` (the top finished with the resized flops'
+clock nets routed and signed off; every path passes flat, but the latest
+flops are clocked 611.7 ps after the clock pin, over the specification's
+600 ps; a trial clock insertion ECO, not used; the WNS, TNS and hold of
+its row are flat timing's of the final database).

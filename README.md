@@ -36,23 +36,26 @@ at 95e46aa, and its own checks pass (`check-reset-x`, `check-scan-part`,
 `part-check`, `check-cells-part`; `runs/capture-fix-1.rst`,
 `runs/closure-2.rst`).
 
-The top on that partition has been finished (commit d94174e,
-`runs/closure-3.rst`) but is not signed off. Its boundary paths missed in
-flat timing by up to 118.5 ps at SS, and `u_part3/ctl_branch[1]` missed
-by 28.6 ps through the views, because the placer's buffers reached the
-pins by detours and long runs on M2. The flat-timed ECO now drives such
-pins by repeater chains from the source of the signal, which put every
-chained pin 207 to 351 ps clear through the views and every boundary
-path clear flat; sizing up 16 of the solver's scan flops and a second
-threshold-swap pass brought the top's own `u_solver.s2_pp[2][41]` to
-+1.9 ps at SS. But those resized flops were moved with their clock
-wires left in place, so 16 clock pins are open in that layout, and
-`make flat-timing` fails on it. The stage now routes such clock nets
-again and checks that every loaded net has parasitics (commit 44e2d1d);
-it has not been run with that change. Its top sign-off at d94174e, stopped before its last nine checks
-reported, failed lvs and parasitics on those four clock nets; its slack
-check passed at every corner through the views, and its structure check
-passed with the narrowed unread-input waiver. The layout
+The top on that partition has been finished (commit 3b9d0fd, the flow of
+44e2d1d; `runs/closure-4.rst`). The placer's buffers had reached some
+partition pins by detours and long runs on M2 (`runs/closure-3.rst`), and
+the flat-timed ECO now drives such pins by repeater chains from the
+source of the signal, routes again the clock nets of the flops that it
+resizes, and fails on a loaded net without parasitics. The top's
+sign-off, with the narrowed unread-input waivers and the locked limits
+compared, reads SIGNOFF PASS dcs_top with 30 checks, and `check-scan-top`, `top-check` and
+`check-cells-top` pass. Flat timing passes every path at SS and FF in
+both modes (setup +0.1 ps at SS, on `u_solver.s2_pp[2][41]`; hold +4.0 ps
+at FF), but fails the specification's clock insertion: the latest flops,
+inside `u_part6`, are clocked 611.7 ps after the `clk_core` pin at SS,
+against 600 ps. The partition's tree is over its 320 ps budget, and the
+top reaches the north row's partition pins up to 6 ps over its 250 ps.
+A trial that takes one buffer out of every branch of the top's tree below
+the taps (`make top-clock-trial`) brought the insertion to 595.7 ps flat,
+but left 120 to 132 ps clock edges at the south row's partition pins,
+which cost those partitions about 23 ps inside, so the flow does not use
+it. The design is therefore not signed off against the specification:
+the insertion cap stays open (`signoff/pending`, `flat_insertion`). The layout
 was brought up to the correction by new runs of the committed flow;
 no ECO script or metal change of release 1.0 is left outside the build.
 Every other layout and sign-off figure below is that of the build before
@@ -159,17 +162,19 @@ What keeps the design open:
 | top placed WNS at SS | -47 ps or better | -306.3 ps with ideal clocks (scan inputs), misses | `runs/top-place-8.rst` |
 | top tree, clock pin to partition pins | 250 ps, within 15 ps | 240.2 to 244.9 ps at SS, spread 4.7 ps (16.8 ps at FF), placement estimate on the routed two-unit views | `runs/top-cts-6.rst` |
 | top static IR drop at SS, fed every 50 um on M9 | 2% share | 1.03% (6.50 mV), sign-off 8 on the final database | `runs/top-signoff-7.rst` |
-| top route | 0 overflow, 0 violations | 0 and 0 (route 6, commit 124e34e); the ECO's full route of its repaired placement 0 and 0 (commit f19136c); the slew stage's route 0 and 0 (commit 60facd1); the flat-timed ECO's route 0 and 0 (commit c562fc8); on the partition with the counter fix, the flat-timed ECO's route of its repeater chains 0 and 0, with 16 clock pins left open (commit 01c9b92) | `runs/top-route-6.rst`, `runs/top-signoff-6.rst`, `runs/top-signoff-7.rst`, `runs/closure-3.rst` |
+| top route | 0 overflow, 0 violations | 0 and 0 (route 6, commit 124e34e); the ECO's full route of its repaired placement 0 and 0 (commit f19136c); the slew stage's route 0 and 0 (commit 60facd1); the flat-timed ECO's route 0 and 0 (commit c562fc8); on the partition with the counter fix, the flat-timed ECO's route of its repeater chains 0 and 0, with 16 clock pins left open (commit 01c9b92); again with their clock nets routed, 0 and 0 (commit 3b9d0fd) | `runs/top-route-6.rst`, `runs/top-signoff-6.rst`, `runs/top-signoff-7.rst`, `runs/closure-3.rst`, `runs/closure-4.rst` |
 | top setup / hold, routed | 0 ps | final database, sign-off 8: setup +8.3 ps at SS and hold +4.1 ps at FF through the partition views, passing in both modes at SS, TT and FF, 0 slew pins (commit b606bbb) | `runs/top-signoff-7.rst` |
-| top sign-off | SIGNOFF PASS | run 8 on the final database: SIGNOFF PASS, 29 checks (commit b606bbb); run 7 failed only in crossings, before the scan inputs' static entry; from the empty build, SIGNOFF PASS, 29 checks, the same figures (commit 7510a3a); on the partition with the counter fix, stopped before its last nine checks: lvs and parasitics fail on four open clock nets, slack passes (commit d94174e) | `runs/top-signoff-7.rst`, `runs/closure-1.rst`, `runs/closure-3.rst` |
-| flat timing, insertion 570 ps, skew 85 ps | pass | final database: setup +8.3 ps at SS and hold +4.1 ps at FF in functional mode, +176.0 ps and +4.1 ps in shift mode, PASS; insertion 515.8 to 570.7 ps (0.7 ps over 570, within the specification's 600), skew 54.9 ps at SS; on the partition with the counter fix, FAIL before any path is timed (4 clock leaf nets without parasitics, 16 clock pins open; commit d94174e), where the flat-timed ECO's own flat timing read setup -0.2 ps at SS and hold +4.0 ps at FF | `runs/top-signoff-7.rst`, `runs/closure-3.rst` |
+| top sign-off | SIGNOFF PASS | run 8 on the final database: SIGNOFF PASS, 29 checks (commit b606bbb); run 7 failed only in crossings, before the scan inputs' static entry; from the empty build, SIGNOFF PASS, 29 checks, the same figures (commit 7510a3a); on the partition with the counter fix, stopped before its last nine checks: lvs and parasitics fail on four open clock nets, slack passes (commit d94174e); with those nets routed and the narrowed unread-input waivers, SIGNOFF PASS, 30 checks with the lock compared (commit 3b9d0fd) | `runs/top-signoff-7.rst`, `runs/closure-1.rst`, `runs/closure-3.rst`, `runs/closure-4.rst` |
+| flat timing, insertion 570 ps, skew 85 ps | pass | final database: setup +8.3 ps at SS and hold +4.1 ps at FF in functional mode, +176.0 ps and +4.1 ps in shift mode, PASS; insertion 515.8 to 570.7 ps (0.7 ps over 570, within the specification's 600), skew 54.9 ps at SS; on the partition with the counter fix, FAIL before any path is timed (4 clock leaf nets without parasitics, 16 clock pins open; commit d94174e), where the flat-timed ECO's own flat timing read setup -0.2 ps at SS and hold +4.0 ps at FF; with those nets routed, setup +0.1 ps at SS and hold +4.0 ps at FF in functional mode, +163.5 ps and +4.0 ps in shift mode, but insertion 530.3 to 611.7 ps at SS, over the specification's 600, skew 81.5 ps: FAIL (commit 3b9d0fd) | `runs/top-signoff-7.rst`, `runs/closure-3.rst`, `runs/closure-4.rst` |
 | partition views against flat timing | 5 ps | database before the flat-timed ECO (same views), u_part4: inputs up to 72.3 ps optimistic for setup, outputs up to 47.0 ps optimistic for hold and 100.7 ps pessimistic for setup; fails. Views with slew tables, not used by the top: inputs within 0.8 ps but for `scan_in[0]`, outputs up to 32.0 ps optimistic for setup and 17.2 ps pessimistic for hold; fails | `runs/top-signoff-6.rst`, `runs/views-accuracy-2.rst` |
-| scan shift through every chain | pass | partition: 4 chains shift their length (route 4's final netlist); top: 35 chains shift their length (final database, Icarus) | `make check-scan-part`, `make check-scan-top`, `runs/top-signoff-7.rst` |
-| SLVT share and cell list, final netlists | 28% at most, listed cells | partition pass, SLVT 1.5% (1,102 of 73,921); top pass, SLVT 0.1% (74 of 51,211, final database) | `make check-cells`, `runs/top-signoff-7.rst` |
+| scan shift through every chain | pass | partition: 4 chains shift their length (route 4's final netlist); top: 35 chains shift their length (final database, Icarus); on the partition with the counter fix, both pass again | `make check-scan-part`, `make check-scan-top`, `runs/top-signoff-7.rst`, `runs/closure-3.rst`, `runs/closure-4.rst` |
+| SLVT share and cell list, final netlists | 28% at most, listed cells | partition pass, SLVT 1.5% (1,102 of 73,921); top pass, SLVT 0.1% (74 of 51,211, final database); on the partition with the counter fix, partition pass, SLVT 1.9% (1,418 of 75,916), top pass, SLVT 0.9% (464 of 50,505) | `make check-cells`, `runs/top-signoff-7.rst`, `runs/closure-3.rst`, `runs/closure-4.rst` |
 | no control output unknown after reset | pass | pass at both levels (CI) | `scripts/check_reset_x.sh` |
 
 Open (`signoff/pending`): the partition views' accuracy against flat
-timing, the flat insertion 0.7 ps over the closure target, the
+timing, the flat clock insertion (611.7 ps at SS on the top built on
+the partition with the counter fix, over the specification's 600 ps;
+release 1.0 was 0.7 ps over the closure target of 570 ps), the
 partition's insertion with SRAMs clocked after their input flops (with
 the counter fix, flops at 327.3 to 375.9 ps against 320 ps, and three
 SRAMs after their flops), and, for the partition with the counter fix,
@@ -187,9 +192,17 @@ its start at 54.3% utilization in the frozen outline against 53%.
   the frozen outline, and its tree reached its flops at 327.3 to 375.9 ps
   at SS on placement parasitics, against 313.5 to 346.7 ps for the release
   (`runs/capture-fix-1.rst`). On the top built on it, the tree stage
-  estimates the partitions' flat range at 513.1 to 581.7 ps at SS, over the
-  closure target of 570 ps and within the specification's 600 ps; it was
-  not measured flat (`runs/closure-2.rst`).
+  estimated the partitions' flat range at 513.1 to 581.7 ps at SS
+  (`runs/closure-2.rst`); flat timing of the final database reads 611.7 ps,
+  over the specification's 600 ps, because the view's clock tree arcs
+  carry no derate and the top's routed tree reaches the north row up to
+  10 ps later than that estimate (`runs/closure-4.rst`).
+- The top's tree reaches the south row's partition pins over an
+  unbuffered wire of about 193 um from the taps to a driver beside each
+  pin. Without that driver the edge at the pin is 120 to 132 ps, which
+  costs the partition about 23 ps inside, and the partition views,
+  characterized with a sharp clock edge, do not show it
+  (`runs/closure-4.rst`).
 - Some of the partition's inputs from the top pass five or six hold
   buffers inside it (`u_part3`'s `branch_q` and `nbr_q`, `u_part7`'s
   `obs_data_q`). At FF the input registers are clocked after the
@@ -211,7 +224,8 @@ its start at 54.3% utilization in the frozen outline against 53%.
   after 16 of the solver's scan flops were sized up and about a dozen
   cells swapped: paths from many `s1_x` and `s1_y` flops of nearly one
   slack meet there, and those flops are clocked on another register
-  group's tree about 86 ps after it (`runs/closure-3.rst`).
+  group's tree about 86 ps after it (`runs/closure-3.rst`); it reads
+  +0.1 ps flat on the final database of `runs/closure-4.rst`.
 - The second threshold-swap pass (`top_vt.tcl` on the flat-timed ECO's
   database) reads `dcs_top_func.sdc` alone, so it also tries to swap
   cells on the scan-output paths, which sign-off does not time in
@@ -393,13 +407,15 @@ HOME (commit 82bcc4d, 25 checks passed, with a sign-off run beside it).
     make handoff                      # hand-off views of both routed levels into build/handoff, with MANIFEST
     make view-accuracy                # the partition's views against flat timing at u_part4's pins
     make part-view-tables             # partition views with slew tables into build/dcs_part/tables (not handed off)
+    make top-clock-trial              # the trial clock insertion ECO on the slew stage's database (no later stage reads it)
     make part-image top-image         # runs/dcs_part_place.png, runs/dcs_top_place.png
     make part-route-image top-route-image  # runs/dcs_part_route.png, runs/dcs_top_route.png (KLayout's Python)
 
 Every stage reads the database of the one before and writes its own, and it
 reruns only when the content of its inputs or its thread count changes. Keep
 `THREADS` fixed so that runs repeat exactly: every recorded figure comes
-from `THREADS=8`, the default. The detailed router runs on
+from `THREADS=8`, the default, except those of the trial clock insertion
+ECO, which ran on four (`runs/closure-4.rst`). The detailed router runs on
 `ROUTE_THREADS` (14 by default), which changes only its speed: on two top
 databases it wrote the same routes on 8 and on 14 threads, and the
 partition's routing stage wrote the same database on 6 and on 8 threads
