@@ -1,34 +1,54 @@
-# Clock insertion ECO on the routed top: a trial on the slew stage's database
+# Clock insertion ECO on the routed top: trunk buffer sizes
 # The specification caps the insertion from the clk_core pin to every flop
 # and SRAM clock pin at 600 ps at SS, timed flat. The partition's latest
 # flops sit about 356 ps after its clock pin (the view's 335.5 ps with the
-# SDC's 5% late derate), so a partition pin may be reached at about 240 ps
-# at most. This script takes one stage out of every branch of the top's
-# tree below the H-tree taps, so that every sink is reached earlier by
-# about one buffer:
-#   - a partition whose driver is fed through delay buffers (the north
-#     row, matched to the south row) loses the delay buffer next to that
-#     driver;
-#   - a partition whose driver hangs straight on its tap (the south row)
-#     loses that driver, and the tap drives the partition's clock pin over
-#     the wire of about 193 um down to the middle channel;
-#   - each register group's driver loses the delay buffer next to it.
-# Only the nets that lose a buffer change; they lose their wires and are
-# routed again by top_drv.tcl's routing run, which fails on any router
-# violation. The script then extracts the result and reports the arrival
-# and edge at each partition clock pin and each group's register arrivals
-# at SS and FF, before and after, with setup and hold through the views.
-# Its one run (runs/closure-4.rst) left the south row's clock pins with
-# edges of 120 to 132 ps, which cost those partitions about 23 ps inside,
-# so the flow does not use it: make top-clock-trial writes 5_3_clock.odb,
-# and no later stage reads it.
+# SDC's 5% late derate), so every partition pin must be reached by about
+# 244 ps; the routed top reached them at 242.4 to 256.1 ps
+# (runs/closure-4.rst).
+#
+# The tree stage (top_trunk.tcl) builds the roots, the H nodes and the taps
+# of BUFx24. Each of them drives 7 to 26 fF of wire and pins, where a
+# smaller output stage behind the same first stage switches sooner: BUFx12f
+# and BUFx16f have BUFx24's input (2.26 fF in the SS Liberty), and timed on
+# the routed wires at SS, BUFx12f in place of BUFx24 brought the sinks
+# behind a root 4.5 ps earlier, behind an H node 10 to 11 ps, behind a
+# south tap 5 to 6 ps and behind a north tap 10 ps; BUFx16f behind a north
+# tap 6 ps (runs/closure-5.rst). This stage therefore gives the roots, the
+# H nodes and the south taps BUFx12f, and the north taps BUFx16f, so that
+# the north row and its register groups come earlier by the same amount as
+# the south row and the observation registers: every partition pin and
+# register group moved by 20.7 to 22.9 ps at SS and 16.7 to 18.6 ps at FF
+# on the database of runs/closure-4.rst, which keeps the relations across
+# the partition boundary and the port budgets, which count from the mean
+# register arrival.
+#
+# A smaller cell keeps its origin and lies inside the old one's footprint.
+# The nets on the resized cells lose their wires and are routed again by
+# top_drv.tcl's routing run, which keeps every other wire and fails on any
+# router violation. The script then extracts the result and reports the
+# arrival and edge at each partition clock pin and each group's register
+# arrivals at SS and FF, before and after, with setup and hold through the
+# views. The flat check of the insertion is make flat-timing on the final
+# database.
+#
+# An earlier trial on the slew stage's database (make top-clock-trial at
+# 55235fa) took one buffer out of every branch below the taps instead; it
+# left 120 to 132 ps edges at the south row's clock pins and was not used
+# (runs/closure-4.rst).
 
 source $::env(DCS_ROOT)/flow/scripts/common.tcl
 
 set out_dir [file dirname $::env(DCS_OUT)]
 set stage [file rootname [file tail $::env(DCS_OUT)]]
 set report_dir [dcs_report_dir]
-set pad_master BUFx4_ASAP7_75t_L
+set old_master BUFx24_ASAP7_75t_L
+# new masters by instance name pattern, first match binds
+set sizes {
+  ctrunk_root_* BUFx12f_ASAP7_75t_L
+  ctrunk_h*     BUFx12f_ASAP7_75t_L
+  ctrunk_taps*  BUFx12f_ASAP7_75t_L
+  ctrunk_tapn*  BUFx16f_ASAP7_75t_L
+}
 
 # Time one corner of a database: clock arrivals, setup and hold
 if {[info exists ::env(DCS_CLOCK_JUDGE)]} {
@@ -107,69 +127,49 @@ judge before $::env(DCS_IN) $::env(DCS_SPEF)
 read_db $::env(DCS_IN)
 set block [ord::get_db_block]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-# Take a buffer out: its loads move to its input net, and it and its output
-# net are removed. Returns the input net, whose wires no longer fit it.
-proc remove_buffer {inst} {
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
-  if {$in_net eq "NULL" || $out_net eq "NULL"} {
-    utl::error FLW 151 "[$inst getName] is not connected on A and Y"
-  }
-  if {[llength [$out_net getBTerms]] > 0} {
-    utl::error FLW 152 "[$inst getName] drives a port"
-  }
-  set loads {}
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      lappend loads $iterm
-    }
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $in_net
-  }
-  puts [format "top_clock: removed %s (%s), %d loads of %s moved to %s" [$inst getName] \
-    [[$inst getMaster] getName] [llength $loads] [$out_net getName] [$in_net getName]]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
-  return $in_net
-}
-
+# Resize the trunk buffers
+# Every instance that a pattern names must be a BUFx24, and the stage needs
+# the two roots, four H nodes and eight taps that top_trunk.tcl builds.
 set changed {}
-for {set k 0} {$k < 8} {incr k} {
-  set pin [[$block findInst u_part$k] findITerm clk_core]
-  set drop [driver_of [$pin getNet]]
-  if {$drop eq "NULL" || ![string match ctrunk_* [$drop getName]]} {
-    utl::error FLW 153 "u_part$k/clk_core is not driven by a trunk buffer"
+set resized 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set name [$inst getName]
+  set master ""
+  foreach {pattern new} $sizes {
+    if {[string match $pattern $name]} {
+      set master $new
+      break
+    }
   }
-  set feed [driver_of [[$drop findITerm A] getNet]]
-  if {$feed eq "NULL" || ![string match ctrunk_* [$feed getName]]} {
-    utl::error FLW 154 "the driver of u_part$k/clk_core is not fed by a trunk buffer"
-  }
-  if {[[$feed getMaster] getName] eq $pad_master} {
-    lappend changed [remove_buffer $feed]
-  } else {
-    lappend changed [remove_buffer $drop]
-  }
-}
-foreach inst [$block getInsts] {
-  if {![string match ctrunk_group_* [$inst getName]]} {
+  if {$master eq ""} {
     continue
   }
-  set feed [driver_of [[$inst findITerm A] getNet]]
-  if {$feed eq "NULL" || [[$feed getMaster] getName] ne $pad_master} {
-    utl::error FLW 155 "[$inst getName] is not fed by a delay buffer"
+  if {[[$inst getMaster] getName] ne $old_master} {
+    utl::error FLW 151 "$name is a [[$inst getMaster] getName], not a $old_master"
   }
-  lappend changed [remove_buffer $feed]
+  set new_master [[ord::get_db] findMaster $master]
+  if {$new_master eq "NULL"} {
+    utl::error FLW 152 "no master $master"
+  }
+  if {[$new_master getWidth] > [[$inst getMaster] getWidth]} {
+    utl::error FLW 153 "$master is wider than $old_master"
+  }
+  lassign [$inst getLocation] x y
+  if {![$inst swapMaster $new_master]} {
+    utl::error FLW 154 "$name could not be swapped to $master"
+  }
+  lassign [$inst getLocation] x1 y1
+  if {$x1 != $x || $y1 != $y} {
+    utl::error FLW 155 "$name moved in the swap"
+  }
+  foreach term {A Y} {
+    lappend changed [[$inst findITerm $term] getNet]
+  }
+  puts [format "top_clock: %s %s -> %s" $name $old_master $master]
+  incr resized
+}
+if {$resized != 14} {
+  utl::error FLW 156 "$resized trunk buffers resized, where the trunk has 14"
 }
 
 # Remove the wires of the changed nets, then route in a run of its own
@@ -188,7 +188,7 @@ exec env DCS_DRV_ROUTE=1 DCS_IN=$placed DCS_OUT=$::env(DCS_OUT) \
   >@ stdout 2>@ stderr
 set drc_file $report_dir/${stage}_drc.rpt
 if {![file exists $drc_file]} {
-  utl::error FLW 156 "$drc_file was not written"
+  utl::error FLW 149 "$drc_file was not written"
 }
 set fh [open $drc_file]
 set violations [regexp -all -line {^\s*violation type:} [read $fh]]
