@@ -27,11 +27,12 @@ from the third ``clk_core`` edge after the first edge that samples
 registers"). The partition with the correction passes sign-off
 (``runs/capture-fix-1.rst``, ``runs/closure-2.rst``,
 ``runs/closure-3.rst``). A top built on it has been finished, with
-repeater chains that clear its boundary paths in flat timing; its
-sign-off reads SIGNOFF PASS, and every path passes flat, but its
-latest flops are clocked 611.7 ps after the ``clk_core`` pin at SS, over
-the specification's 600 ps, so it is not released
-(``runs/closure-4.rst``). The figures below are those of release 1.0.
+repeater chains that clear its boundary paths in flat timing and a clock
+trunk sized for the insertion cap; its sign-off reads SIGNOFF PASS, every
+path passes flat, and its flops and SRAMs are clocked 509.4 to 589.4 ps
+after the ``clk_core`` pin at SS, within the specification's 600 ps
+(``runs/closure-5.rst``). No release has been made from it. The figures
+below are those of release 1.0.
 
 ==============================  ==========================  ===========================
 Figure                          Release (two units)         Source

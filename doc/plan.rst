@@ -715,6 +715,15 @@ delay buffer scales with the corner, so the match holds at SS only. The
 H-tree and the drops carry the same non-default rule as the partition's
 trunk, on M4 to M7.
 
+The tree stage builds the roots, the H nodes and the taps of ``BUFx24``.
+After the flat-timed ECO, the clock insertion ECO
+(``flow/scripts/top_clock.tcl``) gives the roots, the H nodes and the
+south taps ``BUFx12f`` and the north taps ``BUFx16f``. Each of these
+buffers drives 7 to 26 fF, where the same first stage with a smaller
+output stage switches sooner, and the sizes bring every partition pin and
+register group about 21 ps earlier at SS, by nearly the same amount, with
+the same edges (``runs/closure-5.rst``).
+
 The top's registers are clocked in groups: the observation registers, the
 west and east halves of the strip, the west and east halves below it, and
 each edge margin. Each group is fed through a buffer beside the nearest tap

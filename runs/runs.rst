@@ -81,6 +81,7 @@ closure-4              dcs_top   sign-off,    +0.1       0           +4.0 FF   0
                                  over the
                                  insertion
                                  cap
+closure-5              dcs_top   sign-off     +1.1       0           +4.1 FF   0         0 (router)  not read
 =====================  ========  ===========  =========  ==========  ========  ========  ==========  ========================
 
 Records: ``part-synth-mac.rst``, ``part-place-1.rst``, ``part-synth-abc.rst``,
@@ -98,4 +99,8 @@ database), ``closure-4.rst`` (the top finished with the resized flops'
 clock nets routed and signed off; every path passes flat, but the latest
 flops are clocked 611.7 ps after the clock pin, over the specification's
 600 ps; a trial clock insertion ECO, not used; the WNS, TNS and hold of
-its row are flat timing's of the final database).
+its row are flat timing's of the final database), ``closure-5.rst`` (the
+trunk's roots, H nodes and taps sized down by a clock insertion ECO after
+the flat-timed ECO; every path and the insertion pass flat, 589.4 ps at
+SS, and the top signs off; the WNS, TNS and hold of its row are flat
+timing's of the final database).

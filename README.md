@@ -36,26 +36,31 @@ at 95e46aa, and its own checks pass (`check-reset-x`, `check-scan-part`,
 `part-check`, `check-cells-part`; `runs/capture-fix-1.rst`,
 `runs/closure-2.rst`).
 
-The top on that partition has been finished (commit 3b9d0fd, the flow of
-44e2d1d; `runs/closure-4.rst`). The placer's buffers had reached some
+The top on that partition has been finished (the flow of commit f2efbb6;
+`runs/closure-5.rst`). The placer's buffers had reached some
 partition pins by detours and long runs on M2 (`runs/closure-3.rst`), and
-the flat-timed ECO now drives such pins by repeater chains from the
+the flat-timed ECO drives such pins by repeater chains from the
 source of the signal, routes again the clock nets of the flops that it
-resizes, and fails on a loaded net without parasitics. The top's
-sign-off, with the narrowed unread-input waivers and the locked limits
-compared, reads SIGNOFF PASS dcs_top with 30 checks, and `check-scan-top`, `top-check` and
-`check-cells-top` pass. Flat timing passes every path at SS and FF in
-both modes (setup +0.1 ps at SS, on `u_solver.s2_pp[2][41]`; hold +4.0 ps
-at FF), but fails the specification's clock insertion: the latest flops,
-inside `u_part6`, are clocked 611.7 ps after the `clk_core` pin at SS,
-against 600 ps. The partition's tree is over its 320 ps budget, and the
-top reaches the north row's partition pins up to 6 ps over its 250 ps.
-A trial that takes one buffer out of every branch of the top's tree below
-the taps (`make top-clock-trial`) brought the insertion to 595.7 ps flat,
-but left 120 to 132 ps clock edges at the south row's partition pins,
-which cost those partitions about 23 ps inside, so the flow does not use
-it. The design is therefore not signed off against the specification:
-the insertion cap stays open (`signoff/pending`, `flat_insertion`). The layout
+resizes, and fails on a loaded net without parasitics. On the top of
+`runs/closure-4.rst` the latest flops, inside `u_part6`, were clocked
+611.7 ps after the `clk_core` pin at SS, over the specification's 600 ps.
+A clock insertion ECO after the flat-timed ECO (`flow/scripts/top_clock.tcl`)
+now gives the trunk's roots, H nodes and taps `BUFx12f` and `BUFx16f` in
+place of `BUFx24`: the same first stage with a smaller output stage
+switches sooner on their 7 to 26 fF, and every partition pin and register
+group is reached 20.8 to 22.9 ps earlier at SS (16.7 to 18.7 ps at FF),
+with the same edges. Flat timing passes every path and the insertion:
+509.4 to 589.4 ps at SS, setup +1.1 ps at SS (inside `u_part1`, as in the
+partition's own timing) and hold +4.1 ps at FF.
+The top's sign-off on that database, with the narrowed unread-input
+waivers and the locked limits compared, reads SIGNOFF PASS dcs_top with
+30 checks (setup +1.7 ps and hold +5.9 ps through the views), so with
+the partition's SIGNOFF PASS (29 checks, commit 34bc6a9) both levels pass
+sign-off; `check-scan-top`, `top-check` and `check-cells-top` pass.
+The partition's tree is still over its 320 ps budget, so the insertion is
+19.4 ps over the plan's 570 ps design budget for the two trees, inside
+the 30 ps that the plan leaves for routing and ECO
+(`signoff/pending`, `flat_insertion`). The layout
 was brought up to the correction by new runs of the committed flow;
 no ECO script or metal change of release 1.0 is left outside the build.
 Every other layout and sign-off figure below is that of the build before
@@ -160,21 +165,21 @@ What keeps the design open:
 | top die | 300,000 um2, aspect 1.3 to 1.5, channels 12 um | 597.696 x 459.240 um (274,486 um2, 1.301), channels 12 um | `runs/top-place-8.rst` |
 | top placement, global-route overflow | 0 | 0 (placement-stage abstract) | `runs/top-place-8.rst` |
 | top placed WNS at SS | -47 ps or better | -306.3 ps with ideal clocks (scan inputs), misses | `runs/top-place-8.rst` |
-| top tree, clock pin to partition pins | 250 ps, within 15 ps | 240.2 to 244.9 ps at SS, spread 4.7 ps (16.8 ps at FF), placement estimate on the routed two-unit views | `runs/top-cts-6.rst` |
+| top tree, clock pin to partition pins | 250 ps, within 15 ps | 240.2 to 244.9 ps at SS, spread 4.7 ps (16.8 ps at FF), placement estimate on the routed two-unit views; on the partition with the counter fix, routed, 242.4 to 256.1 ps at SS, spread 13.7 ps, and after the clock insertion ECO 220.9 to 233.8 ps, spread 12.9 ps (14.6 ps at FF) | `runs/top-cts-6.rst`, `runs/closure-5.rst` |
 | top static IR drop at SS, fed every 50 um on M9 | 2% share | 1.03% (6.50 mV), sign-off 8 on the final database | `runs/top-signoff-7.rst` |
-| top route | 0 overflow, 0 violations | 0 and 0 (route 6, commit 124e34e); the ECO's full route of its repaired placement 0 and 0 (commit f19136c); the slew stage's route 0 and 0 (commit 60facd1); the flat-timed ECO's route 0 and 0 (commit c562fc8); on the partition with the counter fix, the flat-timed ECO's route of its repeater chains 0 and 0, with 16 clock pins left open (commit 01c9b92); again with their clock nets routed, 0 and 0 (commit 3b9d0fd) | `runs/top-route-6.rst`, `runs/top-signoff-6.rst`, `runs/top-signoff-7.rst`, `runs/closure-3.rst`, `runs/closure-4.rst` |
+| top route | 0 overflow, 0 violations | 0 and 0 (route 6, commit 124e34e); the ECO's full route of its repaired placement 0 and 0 (commit f19136c); the slew stage's route 0 and 0 (commit 60facd1); the flat-timed ECO's route 0 and 0 (commit c562fc8); on the partition with the counter fix, the flat-timed ECO's route of its repeater chains 0 and 0, with 16 clock pins left open (commit 01c9b92); again with their clock nets routed, 0 and 0 (commit 3b9d0fd); the clock insertion ECO's route of the 15 trunk nets, 0 and 0 (commit f2efbb6) | `runs/top-route-6.rst`, `runs/top-signoff-6.rst`, `runs/top-signoff-7.rst`, `runs/closure-3.rst`, `runs/closure-4.rst`, `runs/closure-5.rst` |
 | top setup / hold, routed | 0 ps | final database, sign-off 8: setup +8.3 ps at SS and hold +4.1 ps at FF through the partition views, passing in both modes at SS, TT and FF, 0 slew pins (commit b606bbb) | `runs/top-signoff-7.rst` |
-| top sign-off | SIGNOFF PASS | run 8 on the final database: SIGNOFF PASS, 29 checks (commit b606bbb); run 7 failed only in crossings, before the scan inputs' static entry; from the empty build, SIGNOFF PASS, 29 checks, the same figures (commit 7510a3a); on the partition with the counter fix, stopped before its last nine checks: lvs and parasitics fail on four open clock nets, slack passes (commit d94174e); with those nets routed and the narrowed unread-input waivers, SIGNOFF PASS, 30 checks with the lock compared (commit 3b9d0fd) | `runs/top-signoff-7.rst`, `runs/closure-1.rst`, `runs/closure-3.rst`, `runs/closure-4.rst` |
-| flat timing, insertion 570 ps, skew 85 ps | pass | final database: setup +8.3 ps at SS and hold +4.1 ps at FF in functional mode, +176.0 ps and +4.1 ps in shift mode, PASS; insertion 515.8 to 570.7 ps (0.7 ps over 570, within the specification's 600), skew 54.9 ps at SS; on the partition with the counter fix, FAIL before any path is timed (4 clock leaf nets without parasitics, 16 clock pins open; commit d94174e), where the flat-timed ECO's own flat timing read setup -0.2 ps at SS and hold +4.0 ps at FF; with those nets routed, setup +0.1 ps at SS and hold +4.0 ps at FF in functional mode, +163.5 ps and +4.0 ps in shift mode, but insertion 530.3 to 611.7 ps at SS, over the specification's 600, skew 81.5 ps: FAIL (commit 3b9d0fd) | `runs/top-signoff-7.rst`, `runs/closure-3.rst`, `runs/closure-4.rst` |
+| top sign-off | SIGNOFF PASS | run 8 on the final database: SIGNOFF PASS, 29 checks (commit b606bbb); run 7 failed only in crossings, before the scan inputs' static entry; from the empty build, SIGNOFF PASS, 29 checks, the same figures (commit 7510a3a); on the partition with the counter fix, stopped before its last nine checks: lvs and parasitics fail on four open clock nets, slack passes (commit d94174e); with those nets routed and the narrowed unread-input waivers, SIGNOFF PASS, 30 checks with the lock compared (commit 3b9d0fd); after the clock insertion ECO, SIGNOFF PASS, 30 checks with the lock compared, setup +1.7 ps and hold +5.9 ps (commit f2efbb6) | `runs/top-signoff-7.rst`, `runs/closure-1.rst`, `runs/closure-3.rst`, `runs/closure-4.rst`, `runs/closure-5.rst` |
+| flat timing, insertion 570 ps, skew 85 ps | pass | final database: setup +8.3 ps at SS and hold +4.1 ps at FF in functional mode, +176.0 ps and +4.1 ps in shift mode, PASS; insertion 515.8 to 570.7 ps (0.7 ps over 570, within the specification's 600), skew 54.9 ps at SS; on the partition with the counter fix, FAIL before any path is timed (4 clock leaf nets without parasitics, 16 clock pins open; commit d94174e), where the flat-timed ECO's own flat timing read setup -0.2 ps at SS and hold +4.0 ps at FF; with those nets routed, setup +0.1 ps at SS and hold +4.0 ps at FF in functional mode, +163.5 ps and +4.0 ps in shift mode, but insertion 530.3 to 611.7 ps at SS, over the specification's 600, skew 81.5 ps: FAIL (commit 3b9d0fd); after the clock insertion ECO, setup +1.1 ps at SS and hold +4.1 ps at FF in functional mode, +163.5 ps and +4.1 ps in shift mode, insertion 509.4 to 589.4 ps at SS (within the specification's 600, 19.4 ps over 570), skew 80.0 ps: PASS (commit f2efbb6) | `runs/top-signoff-7.rst`, `runs/closure-3.rst`, `runs/closure-4.rst`, `runs/closure-5.rst` |
 | partition views against flat timing | 5 ps | database before the flat-timed ECO (same views), u_part4: inputs up to 72.3 ps optimistic for setup, outputs up to 47.0 ps optimistic for hold and 100.7 ps pessimistic for setup; fails. Views with slew tables, not used by the top: inputs within 0.8 ps but for `scan_in[0]`, outputs up to 32.0 ps optimistic for setup and 17.2 ps pessimistic for hold; fails | `runs/top-signoff-6.rst`, `runs/views-accuracy-2.rst` |
-| scan shift through every chain | pass | partition: 4 chains shift their length (route 4's final netlist); top: 35 chains shift their length (final database, Icarus); on the partition with the counter fix, both pass again | `make check-scan-part`, `make check-scan-top`, `runs/top-signoff-7.rst`, `runs/closure-3.rst`, `runs/closure-4.rst` |
-| SLVT share and cell list, final netlists | 28% at most, listed cells | partition pass, SLVT 1.5% (1,102 of 73,921); top pass, SLVT 0.1% (74 of 51,211, final database); on the partition with the counter fix, partition pass, SLVT 1.9% (1,418 of 75,916), top pass, SLVT 0.9% (464 of 50,505) | `make check-cells`, `runs/top-signoff-7.rst`, `runs/closure-3.rst`, `runs/closure-4.rst` |
+| scan shift through every chain | pass | partition: 4 chains shift their length (route 4's final netlist); top: 35 chains shift their length (final database, Icarus); on the partition with the counter fix, both pass again, and the top's again after the clock insertion ECO | `make check-scan-part`, `make check-scan-top`, `runs/top-signoff-7.rst`, `runs/closure-3.rst`, `runs/closure-4.rst`, `runs/closure-5.rst` |
+| SLVT share and cell list, final netlists | 28% at most, listed cells | partition pass, SLVT 1.5% (1,102 of 73,921); top pass, SLVT 0.1% (74 of 51,211, final database); on the partition with the counter fix, partition pass, SLVT 1.9% (1,418 of 75,916), top pass, SLVT 0.9% (464 of 50,505), the same after the clock insertion ECO | `make check-cells`, `runs/top-signoff-7.rst`, `runs/closure-3.rst`, `runs/closure-4.rst`, `runs/closure-5.rst` |
 | no control output unknown after reset | pass | pass at both levels (CI) | `scripts/check_reset_x.sh` |
 
 Open (`signoff/pending`): the partition views' accuracy against flat
-timing, the flat clock insertion (611.7 ps at SS on the top built on
-the partition with the counter fix, over the specification's 600 ps;
-release 1.0 was 0.7 ps over the closure target of 570 ps), the
+timing, the flat clock insertion against the plan's design budget
+(589.4 ps at SS after the clock insertion ECO: within the specification's
+600 ps, 19.4 ps over 570 ps; release 1.0 was 0.7 ps over it), the
 partition's insertion with SRAMs clocked after their input flops (with
 the counter fix, flops at 327.3 to 375.9 ps against 320 ps, and three
 SRAMs after their flops), and, for the partition with the counter fix,
@@ -193,10 +198,25 @@ its start at 54.3% utilization in the frozen outline against 53%.
   at SS on placement parasitics, against 313.5 to 346.7 ps for the release
   (`runs/capture-fix-1.rst`). On the top built on it, the tree stage
   estimated the partitions' flat range at 513.1 to 581.7 ps at SS
-  (`runs/closure-2.rst`); flat timing of the final database reads 611.7 ps,
+  (`runs/closure-2.rst`); flat timing of the finished top read 611.7 ps,
   over the specification's 600 ps, because the view's clock tree arcs
   carry no derate and the top's routed tree reaches the north row up to
-  10 ps later than that estimate (`runs/closure-4.rst`).
+  10 ps later than that estimate (`runs/closure-4.rst`). The clock
+  insertion ECO brought it to 589.4 ps (`runs/closure-5.rst`).
+- The top's tree stage (`top_trunk.tcl`) still builds the roots, H nodes
+  and taps of `BUFx24` and balances the north row against the south row
+  with them; the clock insertion ECO sizes them down after the flat-timed
+  ECO by a fixed list, chosen from the timer's figures on one database
+  (`flow/scripts/top_clock_whatif.tcl`, `runs/closure-5.rst`). On a
+  rebuild the list is applied as it stands, and nothing but the ECO's own
+  timing runs, flat timing and sign-off judges it again. The flat-timed ECO
+  ran before the sizes changed, so its repairs were made against arrivals
+  about 21 ps later than the final ones; flat timing of the final
+  database passes every path.
+- The partition's trunk (`part_trunk.tcl`) also stands on `BUFx24` (its
+  root, its last stage, its end buffers and its taps). Whether smaller
+  output stages there would bring the partition's tree within its 320 ps
+  budget has not been tried; it would need the partition built again.
 - The top's tree reaches the south row's partition pins over an
   unbuffered wire of about 193 um from the taps to a driver beside each
   pin. Without that driver the edge at the pin is 120 to 132 ps, which
@@ -401,15 +421,19 @@ HOME (commit 82bcc4d, 25 checks passed, with a sign-off run beside it).
 ## Building
 
     make part-finish part-abstract    # partition to GDS (through its ECO), LEF and Liberty views, into build/dcs_part
-    make top-finish                   # top to GDS (through top-route, top-eco, top-vt, top-drv and top-flat), into build/dcs_top
+    make top-finish                   # top to GDS (through top-route, top-eco, top-vt, top-drv, top-flat, top-vt2 and top-clock), into build/dcs_top
     make ir-sources                   # the top's IR feed points from its grid, signoff/dcs_top.sources.toml
     make signoff                      # both levels, their sign-offs and the project's own checks (see below)
     make handoff                      # hand-off views of both routed levels into build/handoff, with MANIFEST
     make view-accuracy                # the partition's views against flat timing at u_part4's pins
     make part-view-tables             # partition views with slew tables into build/dcs_part/tables (not handed off)
-    make top-clock-trial              # the trial clock insertion ECO on the slew stage's database (no later stage reads it)
     make part-image top-image         # runs/dcs_part_place.png, runs/dcs_top_place.png
     make part-route-image top-route-image  # runs/dcs_part_route.png, runs/dcs_top_route.png (KLayout's Python)
+
+`flow/scripts/top_clock_trial.tcl`, the clock insertion trial of
+`runs/closure-4.rst` that took one buffer out of every branch below the
+taps, is not used and stays outside the build and CI; it runs at commit
+55235fa (`make top-clock-trial` there).
 
 Every stage reads the database of the one before and writes its own, and it
 reruns only when the content of its inputs or its thread count changes. Keep
