@@ -122,7 +122,7 @@ pass, with the flat-timed ECO's SPEF) and after (its own extraction), read
    top_clock: after SS setup -25.5 ps, hold 27.2 ps, slew pins 0
    top_clock: after FF setup 98.2 ps, hold 5.9 ps, slew pins 0
 
-Every partition pin and register group moved by 20.8 to 22.9 ps at SS
+Every partition pin and register group moved by 20.8 to 22.8 ps at SS
 and by 16.7 to 18.7 ps at FF; the edges at the pins stayed at 13 to 17 ps
 (SS). The setup figure is that of the scan outputs, which these runs time
 in functional mode and sign-off does not (``runs/top-signoff-5.rst``).

@@ -48,7 +48,7 @@ A clock insertion ECO after the flat-timed ECO (`flow/scripts/top_clock.tcl`)
 now gives the trunk's roots, H nodes and taps `BUFx12f` and `BUFx16f` in
 place of `BUFx24`: the same first stage with a smaller output stage
 switches sooner on their 7 to 26 fF, and every partition pin and register
-group is reached 20.8 to 22.9 ps earlier at SS (16.7 to 18.7 ps at FF),
+group is reached 20.8 to 22.8 ps earlier at SS (16.7 to 18.7 ps at FF),
 with the same edges. Flat timing passes every path and the insertion:
 509.4 to 589.4 ps at SS, setup +1.1 ps at SS (inside `u_part1`, as in the
 partition's own timing) and hold +4.1 ps at FF.
